@@ -93,3 +93,8 @@ max = 14
 [[goal]]
 figure = "bench_max_buffer_lines"
 min = 128
+
+# Outline fixed at RTL freeze: L-shaped die, 293.76 x 146.88 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 43148
