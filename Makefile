@@ -9,6 +9,7 @@ include tools/tools.mk
 -include mk/model.mk
 include mk/verif.mk
 -include mk/checks.mk
+-include mk/hold.mk
 
 .PHONY: help
 help:
@@ -25,4 +26,6 @@ help:
 	@echo "make scan-shift       shift simulation through every scan chain"
 	@echo "make xcheck           four-state check of the control outputs after reset"
 	@echo "make checks-bad       each project check on a bad input, which must fail"
+	@echo "make hold-groups        hold buffers of the final layout by endpoint group"
+	@echo "make hold-correlation   flow against sign-off hold slack (HOLD_SIGNOFF_DIR)"
 	@echo "make signoff          everything to GDS, the sign-off command and the project checks"

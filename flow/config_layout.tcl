@@ -70,11 +70,13 @@ set detail_route_iterations 64
 set antenna_margin 10
 
 # Routed repair
-# The sign-off extraction read input-port hold paths into the ingress
-# registers at FF up to 6.5 ps worse than the flow's own (-1.5 ps against
-# +5.0 ps), so hold is repaired to a 12 ps margin.
+# With the sign-off extractor and the port delays counted from the extracted
+# tree's mean arrival, the flow read every endpoint's hold slack of the
+# signed layout within 0.9 ps above sign-off's, at FF and SS
+# (runs/hold_repair.rst). The routed repair pads hold to 2 ps, which covers
+# that and leaves 1 ps for the wires that the repair itself adds.
 set eco_setup_margin 0
-set eco_hold_margin 12
+set eco_hold_margin 2
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -149,14 +151,56 @@ proc cell_summary {block} {
     return [list $cells $area [expr {100.0 * $slvt / max($cells, 1)}]]
 }
 
+# Set the kit's via resistance
+# The extraction takes each cut's resistance from the database, where the
+# kit's technology LEF leaves it at zero. The kit's estimate file gives one
+# figure a cut layer (in kilo-ohms), which the sign-off extraction also uses.
+proc set_cut_resistance {} {
+    global platform_dir
+    set tech [ord::get_db_tech]
+    set source [open $platform_dir/setRC.tcl]
+    set text [read $source]
+    close $source
+    set count 0
+    foreach {line layer kohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+        set cut [$tech findLayer $layer]
+        if {$cut eq "NULL"} {
+            error "layout: the kit's estimate file names an unknown cut layer $layer"
+        }
+        $cut setResistance [expr {$kohms * 1000.0}]
+        incr count
+    }
+    if {$count == 0} {
+        error "layout: no via resistance found in $platform_dir/setRC.tcl"
+    }
+}
+
 # Time extracted wires
-# The parasitics go through a SPEF file in the stage folder, which every
-# corner reads.
-proc extract_for_timing {out_dir} {
-    global platform_dir design
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/$design.spef
-    read_spef $out_dir/$design.spef
+# The routed layout goes out as a DEF to openroad's extractor, which the
+# sign-off timing uses too (flow/extract.tcl), and every corner reads the
+# parasitics it writes. The constraints are read again after that, because
+# each input and output delay counts from a register clock pin chosen at the
+# mean clock arrival when the constraints are read: chosen on estimated wires,
+# that pin stood up to 7 ps from the mean of the extracted tree, and input
+# hold slack read that much better than at sign-off.
+proc extract_for_timing {out_dir constraints} {
+    global design
+    set layout $out_dir/${design}_extract.def
+    set spef $out_dir/$design.spef
+    write_def $layout
+    set command [stage_input EXTRACT_RUN "openroad -no_init -exit"]
+    set log $out_dir/extract.log
+    if {[catch {exec env EXTRACT_DEF=$layout EXTRACT_SPEF=$spef {*}$command flow/extract.tcl > $log 2>@1} problem]} {
+        error "layout: extraction failed ($problem), see $log"
+    }
+    set text [read [set handle [open $log]]]
+    close $handle
+    if {![string match "*extract: wrote $spef*" $text] || [regexp {\[ERROR} $text]} {
+        error "layout: extraction did not finish, see $log"
+    }
+    file delete $layout
+    read_spef $spef
+    reread_constraints $constraints
 }
 
 # Read register clock arrival

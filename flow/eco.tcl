@@ -21,7 +21,7 @@ set_routing_layers -signal ${signal_layer_bottom}-${signal_layer_top} -clock $cl
 set block [ord::get_db_block]
 
 # Time the extracted wires
-extract_for_timing $out_dir
+extract_for_timing $out_dir $constraints
 report_checks -path_delay max -scenes $corner_slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     > $out_dir/setup_before.rpt
 report_checks -path_delay min -scenes $corner_fast -group_path_count 10 -sort_by_slack -format full_clock_expanded \
@@ -74,6 +74,6 @@ write_sdc $out_dir/$design.sdc
 puts "eco: saved $out_dir/$design.odb"
 
 # Report the stage
-extract_for_timing $out_dir
+extract_for_timing $out_dir $constraints
 report_stage eco $out_dir $block $start_time [list setup_before_ps [format %.1f $setup_before] \
     hold_before_ps [format %.1f $hold_before] cells_added $changed drc $drc_count antenna $antenna_nets]

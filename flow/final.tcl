@@ -62,5 +62,5 @@ if {![file exists $out_dir/$design.gds]} {
 }
 
 # Report the stage
-extract_for_timing $out_dir
+extract_for_timing $out_dir $constraints
 report_stage final $out_dir $block $start_time [list drc $drc_count antenna $antenna_nets]

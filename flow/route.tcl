@@ -43,6 +43,7 @@ if {$overflow > $overflow_limit} {
 # touch are routed again.
 global_route -start_incremental
 estimate_parasitics -global_routing
+reread_constraints $constraints
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_limit {*}$hold_repair_options
@@ -93,5 +94,5 @@ write_sdc $out_dir/$design.sdc
 puts "route: saved $out_dir/$design.odb"
 
 # Time the extracted wires
-extract_for_timing $out_dir
+extract_for_timing $out_dir $constraints
 report_stage route $out_dir $block $start_time [list overflow $overflow drc $drc_count antenna $antenna_nets]
