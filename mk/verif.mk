@@ -16,6 +16,8 @@ early:
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any did, so one run lists all the work that is left.
 SIGNOFF_OUT ?= build/signoff/dse
+# Flags for the sign-off command, for example --release --record
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := ci-flow layout views check-power-sources picture-final
 SIGNOFF_CHECKS := scan-shift xcheck check-floorplan-final
 
@@ -27,7 +29,7 @@ signoff:
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	echo "signoff: sign-off command, results in $(SIGNOFF_OUT)"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee build/signoff.log; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) | tee build/signoff.log; \
 	[ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check"; \
