@@ -1,9 +1,10 @@
 # Parasitic extraction of a routed layout for dse
 #
 # Runs in openroad, whose extractor the sign-off timing also uses, on the DEF
-# that a routed stage writes: the layout tool's own extractor wrote about a
-# fifth fewer resistor segments and read input-port hold paths up to 4 ps
-# better than the sign-off extraction of the same layout (runs/hold_repair.rst).
+# that a routed stage writes: the layout tool's own extractor wrote 2.77
+# million parasitic lines against 3.18 million for the same layout, and the
+# flow read input-port hold paths up to 4 ps better than sign-off with it
+# (runs/hold_repair.rst).
 # Each cut layer takes the kit's via resistance.
 
 source flow/setup.tcl
