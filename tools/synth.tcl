@@ -62,6 +62,14 @@ if {[llength $gates] > 0} {
     set_dont_touch $gates
 }
 
+# Keep the re-encoders whole
+# Their symbol products then stay as nets that the RTL also names. Rebuilt
+# and shared across check bits, the 59- to 76-input parity trees of the check
+# bits left the sign-off RTL check no common inner nodes, and its proof
+# stopped undecided on all 128 check bits; kept whole, 27 stayed undecided
+# on the synthesized netlist (runs/equivalence_points.rst).
+set_dont_touch [get_cells u_datapath.g_lane*.u_reencode]
+
 # Read functional constraints
 read_sdc -read_dir /opt/signoff constraints/dse_func.sdc
 
