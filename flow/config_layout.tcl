@@ -74,8 +74,11 @@ set antenna_margin 10
 # tree's mean arrival, the flow read every endpoint's hold slack of the
 # signed layout within 0.9 ps above sign-off's, at FF and SS
 # (runs/hold_repair.rst). The routed repair pads hold to 2 ps, which covers
-# that and leaves 1 ps for the wires that the repair itself adds.
-set eco_setup_margin 0
+# that and leaves 1 ps for the wires that the repair itself adds. Setup is
+# repaired to 25 ps at SS, since the flow read setup within 1 ps of
+# sign-off's, so that sign-off keeps at least 20 ps; the repair resizes and
+# buffers, and keeps the logic and its pins.
+set eco_setup_margin 25
 set eco_hold_margin 2
 
 # Fill

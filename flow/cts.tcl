@@ -203,7 +203,8 @@ puts "cts: $ruled upper clock nets on rule $clock_rule_name"
 
 # Collect the scan enable loads
 # Buffers and inverter pairs that earlier repair put on the net are taken
-# out, and their loads go back to the port net. A load behind an odd count
+# out, and their loads go back to the port net. Repair may take a clock
+# inverter (CKINVDC) for one of a pair. A load behind an odd count
 # of inverters would need the inverted enable, which no cell here takes.
 set enable_net [$block findNet $scan_enable_port]
 set enable_loads {}
@@ -217,9 +218,9 @@ while {[llength $pending]} {
         }
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master_name kind]} {
+        if {[regexp {^(BUF|INV|CKINV)} $master_name kind]} {
             lappend old_buffers $inst
-            lappend pending [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]
+            lappend pending [[$inst findITerm Y] getNet] [expr {$kind in {INV CKINV} ? !$inverted : $inverted}]
         } elseif {$inverted} {
             error "cts: [$inst getName] takes the inverted scan enable"
         } else {
