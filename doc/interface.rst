@@ -205,8 +205,12 @@ write-data port or dropped). Any other snoop is taken and has no effect.
 snp_ready is low while rst_n is low. It is also low while the line at
 BASE_LINE has been re-read three times or more while at BASE_LINE and has not
 yet offered its write
-command. The scheduler must keep serving engine commands, returns and write
-data while snp_ready is low.
+command. A re-read counts when its command is transferred, and only if its
+line is at BASE_LINE in that cycle. snp_ready comes from a register, so in
+each cycle it follows the state left by the previous edge: it goes low in the
+cycle after the transfer of the third re-read, and it is already high in the
+first cycle in which the line's write command is offered. The scheduler must
+keep serving engine commands, returns and write data while snp_ready is low.
 
 Copy operation
 --------------

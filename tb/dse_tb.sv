@@ -269,12 +269,10 @@ module dse_tb;
     bit stale [logic [31:0]];
     longint stale_cycle [logic [31:0]];
     longint done_cycle [logic [31:0]];
-    logic [31:0] early_base = '0;
-    logic [31:0] late_base = '0;
-    int early_rereads [logic [31:0]];
-    int late_rereads [logic [31:0]];
-    longint early_hold_cycle [logic [31:0]];
-    longint late_hold_cycle [logic [31:0]];
+    logic [31:0] window_base = '0;
+    longint base_arrival [logic [31:0]];
+    int base_rereads [logic [31:0]];
+    longint hold_cycle [logic [31:0]];
     logic [31:0] read_taken_address = '0;
     bit read_taken = 0;
     bit reread_taken = 0;
@@ -299,6 +297,19 @@ module dse_tb;
     longint hold_read_seen = -1;
     int reads_open = 0;
     int writes_open = 0;
+
+    // Re-read placed next to the edge on which BASE_LINE reaches its line
+    localparam int EDGE_OFF = 0;
+    localparam int EDGE_HOLD_WRITE = 1;
+    localparam int EDGE_PLACE_REREAD = 2;
+    localparam int EDGE_PLACED = 3;
+    int edge_state = EDGE_OFF;
+    logic [31:0] edge_slow_line = '0;
+    logic [31:0] edge_line = '0;
+    int edge_between = 0;
+    int edge_offset = 0;
+    bit edge_snooped = 0;
+    longint edge_reread = -1;
 
     // Beats returned ahead of their reads
     bit early_on = 0;
@@ -538,8 +549,8 @@ module dse_tb;
                 first_offer[address] = cycle;
                 if (address != next_new) begin
                     fail($sformatf("new read of line %0h offered, expected %0h", address, next_new));
-                end else if (address - base >= 128) begin
-                    fail($sformatf("read of line %0h offered with the window base at %0h", address, base));
+                end else if (address - window_base >= 128) begin
+                    fail($sformatf("read of line %0h offered with BASE_LINE at %0h", address, window_base));
                 end
                 if (abort_deadline >= 0 && cycle > abort_deadline) begin
                     fail($sformatf("new read of line %0h offered after ABORT", address));
@@ -549,48 +560,38 @@ module dse_tb;
         cmd_offer_open = (cmd_valid === 1'b1 && cmd_ready !== 1'b1 && rst_n === 1'b1);
     endtask
 
-    // Move both bounds of the engine's window base, one line a cycle
-    // The specification gives no edge for the move, so the early bound passes a line on the edge that finishes it and the late bound one edge later.
+    // Move the window base as BASE_LINE moves
+    // On each edge it passes the line at the base when that line's write command was transferred on an earlier edge, so one line a cycle at most.
     task automatic walk_base();
         if (!copy_active) begin
             return;
         end
-        if (late_base < early_base && done_cycle.exists(late_base) && done_cycle[late_base] < cycle) begin
-            late_base = late_base + 1;
-        end
-        if (early_base < next_new && done_cycle.exists(early_base)) begin
-            early_base = early_base + 1;
+        if (window_base < next_new && done_cycle.exists(window_base) && done_cycle[window_base] < cycle) begin
+            window_base = window_base + 1;
+            base_arrival[window_base] = cycle;
+            if (reread_taken && read_taken_address == window_base) begin
+                cover_case("re-read transferred on the edge on which BASE_LINE reaches its line");
+            end
         end
     endtask
 
     // Check snp_ready against the hold on a base line re-read three times
+    // snp_ready comes from a register, so in each cycle it follows what the edge before left: BASE_LINE, the re-reads of that line transferred while it was at BASE_LINE, and whether its write command is offered in this cycle or was offered earlier.
     task automatic check_snoop_hold();
-        bit may_hold;
-        bit must_hold;
+        bit hold;
         logic [31:0] line;
         if (previous_rst_n !== 1'b1) begin
             return;
         end
-        must_hold = 0;
-        may_hold = 0;
-        if (copy_active) begin
-            line = late_base;
-            if (late_hold_cycle.exists(line) && late_hold_cycle[line] < cycle && !commit_cycle.exists(line) && !(cmd_valid === 1'b1 && cmd_write === 1'b1 && cmd_addr == line)) begin
-                must_hold = 1;
-            end
-            for (line = late_base; line <= early_base && line < next_new; line++) begin
-                if (early_hold_cycle.exists(line) && early_hold_cycle[line] < cycle && (!commit_cycle.exists(line) || commit_cycle[line] >= cycle)) begin
-                    may_hold = 1;
-                end
-            end
+        line = window_base;
+        hold = copy_active && hold_cycle.exists(line) && hold_cycle[line] < cycle && !commit_cycle.exists(line) && !(cmd_valid === 1'b1 && cmd_write === 1'b1 && cmd_addr == line);
+        if (hold && snp_ready !== 1'b0) begin
+            fail($sformatf("snp_ready high while line %0h at BASE_LINE has been re-read %0d times there (the third on edge %0d) without its write command", line, base_rereads[line], hold_cycle[line]));
         end
-        if (must_hold && snp_ready !== 1'b0) begin
-            fail($sformatf("snp_ready high while line %0h has been re-read three times at BASE_LINE without its write command", late_base));
+        if (!hold && snp_ready !== 1'b1) begin
+            fail($sformatf("snp_ready low with no reset and BASE_LINE at line %0h, re-read %0d times there", line, base_rereads.exists(line) ? base_rereads[line] : 0));
         end
-        if (!may_hold && snp_ready !== 1'b1) begin
-            fail("snp_ready low with no reset and no base line re-read three times");
-        end
-        if (must_hold) begin
+        if (hold) begin
             cover_case("snoop hold on the base line");
         end
     endtask
@@ -614,6 +615,11 @@ module dse_tb;
             end
         end
 
+        // Place a re-read next to the edge on which BASE_LINE reaches its line
+        if (edge_state != EDGE_OFF) begin
+            place_edge_reread(waiting);
+        end
+
         // Hold each new read and return one beat before its transfer
         if (early_on && waiting && cmd_write === 1'b0 && !line_reads.exists(cmd_addr) && !early_seen.exists(cmd_addr)) begin
             hold_early_read();
@@ -627,6 +633,46 @@ module dse_tb;
                 next_snp_addr = cmd_addr;
             end
         end
+    endtask
+
+    // Time the slow base line's write and the next line's re-read
+    // Once the slow line's beats have left, its write waits on the port until a snoop has made the chosen line stale with both of its beats gone, so the re-read is the next command. Its transfer then waits for the chosen edge.
+    task automatic place_edge_reread(input bit waiting);
+        read_record record;
+        longint target;
+        case (edge_state)
+            EDGE_HOLD_WRITE: begin
+                if (!line_last_read.exists(edge_slow_line) || !line_last_read.exists(edge_line)) begin
+                    return;
+                end
+                record = reads[line_last_read[edge_slow_line]];
+                if (!record.transferred[0] || !record.transferred[1]) begin
+                    return;
+                end
+                if (!waiting) begin
+                    next_cmd_ready = 1'b0;
+                end else if (cmd_write !== 1'b1 || cmd_addr != edge_slow_line) begin
+                    next_cmd_ready = 1'b1;
+                end else if (stale.exists(edge_line)) begin
+                    next_cmd_ready = 1'b1;
+                    edge_state = EDGE_PLACE_REREAD;
+                end else begin
+                    next_cmd_ready = 1'b0;
+                    record = reads[line_last_read[edge_line]];
+                    if (!edge_snooped && record.transferred[0] && record.transferred[1]) begin
+                        snoop_queue.push_back(edge_line);
+                        edge_snooped = 1;
+                    end
+                end
+            end
+            EDGE_PLACE_REREAD: begin
+                if (done_cycle.exists(edge_slow_line)) begin
+                    target = done_cycle[edge_slow_line] + 1 + edge_between + edge_offset;
+                    next_cmd_ready = (cycle + 1 >= target);
+                end
+            end
+            default: ;
+        endcase
     endtask
 
     // Drive a beat of an offered read that is not yet transferred
@@ -792,26 +838,33 @@ module dse_tb;
             reread_taken = 1;
             cover_case("re-read");
 
-            // Count re-reads of the base line for the snoop hold
-            if (early_base == address) begin
-                early_rereads[address] = early_rereads.exists(address) ? early_rereads[address] + 1 : 1;
-                if (early_rereads[address] == 3) begin
-                    early_hold_cycle[address] = reread_offer.exists(address) ? reread_offer[address] : cycle;
+            // Count re-reads transferred while the line is at BASE_LINE
+            // The window base has not yet walked on this edge, so it holds BASE_LINE of the cycle that carried the transfer.
+            if (window_base == address) begin
+                base_rereads[address] = base_rereads.exists(address) ? base_rereads[address] + 1 : 1;
+                if (base_rereads[address] == 3) begin
+                    hold_cycle[address] = cycle;
                 end
             end
-            if (late_base == address) begin
-                late_rereads[address] = late_rereads.exists(address) ? late_rereads[address] + 1 : 1;
-                if (late_rereads[address] == 3) begin
-                    late_hold_cycle[address] = cycle;
-                end
+            if (base_arrival.exists(address) && cycle == base_arrival[address] + 1) begin
+                cover_case("re-read transferred on the edge after BASE_LINE reaches its line");
+            end
+
+            // Snoop the placed re-read's line from the next cycle on, and return its later reads quickly
+            if (edge_state == EDGE_PLACE_REREAD && address == edge_line) begin
+                edge_reread = cycle;
+                edge_state = EDGE_PLACED;
+                slow_latency.delete(address);
+                hammer_address = address;
+                hammer_on = 1;
             end
         end else begin
             // Check a new read
             if (address != next_new) begin
                 fail($sformatf("new read of line %0h, expected %0h", address, next_new));
             end
-            if (address - base >= 128) begin
-                fail($sformatf("read of line %0h with the window base at %0h", address, base));
+            if (address - window_base >= 128) begin
+                fail($sformatf("read of line %0h transferred with BASE_LINE at %0h", address, window_base));
             end
             line_reads[address] = 1;
             read_taken = 1;
@@ -1614,12 +1667,10 @@ module dse_tb;
         stale.delete();
         stale_cycle.delete();
         done_cycle.delete();
-        early_rereads.delete();
-        late_rereads.delete();
-        early_hold_cycle.delete();
-        late_hold_cycle.delete();
-        early_base = first;
-        late_base = first;
+        base_arrival.delete();
+        base_rereads.delete();
+        hold_cycle.delete();
+        window_base = first;
         for (longint address = first; address < last; address++) begin
             dram[address[31:0]] = maker.make_line(address[31:0], failed);
         end
@@ -2134,6 +2185,49 @@ module dse_tb;
         end
     endtask
 
+    // Re-read a line on a chosen edge after BASE_LINE reaches it, then snoop it until it is written
+    // A slow first line holds BASE_LINE, and the lines between it and the chosen line finish early. Only the re-reads transferred after the edge on which BASE_LINE reaches the line count toward the snoop hold.
+    task automatic base_edge_case(input logic [31:0] first, input int between, input int offset);
+        logic [31:0] line;
+        longint deadline;
+        line = first + 1 + between;
+        $display("[%0d] re-read of line %0h on edge +%0d from BASE_LINE reaching it, %0d finished lines below it", cycle, line, offset, between);
+        slow_latency[first] = 30;
+        slow_latency[line] = 60;
+        edge_slow_line = first;
+        edge_line = line;
+        edge_between = between;
+        edge_offset = offset;
+        edge_snooped = 0;
+        edge_reread = -1;
+        edge_state = EDGE_HOLD_WRITE;
+        copy_begin(first, line + 1, 5, 0);
+
+        // Wait for the line's write, snooping it from the placed re-read on
+        deadline = cycle + 3000;
+        while (!line_done.exists(line) && cycle < deadline) begin
+            @(posedge clk);
+        end
+        hammer_on = 0;
+        edge_state = EDGE_OFF;
+        slow_latency.delete(first);
+        slow_latency.delete(line);
+        wait_idle(5000);
+        copy_check(0, 1);
+        clear_all();
+
+        // Check that the re-read landed on the chosen edge and that the hold followed
+        if (edge_reread < 0) begin
+            fail($sformatf("the re-read of line %0h was never placed", line));
+        end else if (!base_arrival.exists(line) || edge_reread != base_arrival[line] + offset) begin
+            fail($sformatf("the re-read of line %0h was transferred on edge %0d, not %0d edges after BASE_LINE reached the line (edge %0d)", line, edge_reread, offset, base_arrival.exists(line) ? base_arrival[line] : -1));
+        end else if (!hold_cycle.exists(line)) begin
+            fail($sformatf("line %0h was written before its third re-read at BASE_LINE", line));
+        end else begin
+            $display("  BASE_LINE reached line %0h on edge %0d, re-read on edge %0d, third re-read there on edge %0d, %0d re-reads in all", line, base_arrival[line], edge_reread, hold_cycle[line], line_reads[line] - 1);
+        end
+    endtask
+
     // Snoop live writes against reads, re-reads and write-backs
     task automatic test_snoop();
         logic [31:0] first;
@@ -2297,6 +2391,18 @@ module dse_tb;
         wait_idle(20000);
         copy_check(0, 1);
         pop_log();
+        clear_all();
+
+        // Re-read a line on each side of the edge on which BASE_LINE reaches it
+        returns_immediate();
+        wd_mode = READY_HIGH;
+        cmd_ready_percent = 100;
+        base_edge_case(32'h0560_0000, 0, 0);
+        base_edge_case(32'h0560_0100, 0, 1);
+        base_edge_case(32'h0560_0200, 1, 0);
+        base_edge_case(32'h0560_0300, 1, 1);
+        require_case("re-read transferred on the edge on which BASE_LINE reaches its line");
+        require_case("re-read transferred on the edge after BASE_LINE reaches its line");
     endtask
 
     // Count uncorrectable lines at both core phases, and pop the log
