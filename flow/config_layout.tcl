@@ -107,6 +107,29 @@ proc read_layout_views {} {
     }
 }
 
+# Keep the port nets as placement buffered them
+# Every signal port meets a buffer of its own, which the sign-off port check
+# asks for. Setup repair at global route once took the buffer of cmd_ready
+# out and joined a gate to the port net, so the repairs after placement may
+# not touch the port nets. The clock ports and scan enable get their trees
+# in the clock-tree stage.
+proc protect_port_nets {} {
+    global scan_enable_port
+    set count 0
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+            continue
+        }
+        if {[$port getName] in [list clk cfg_clk $scan_enable_port]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        incr count
+    }
+    puts "layout: $count port nets kept from repair"
+}
+
 # Read the constraints again after the tree
 # A second read replaces the input delays of scan_en, which carries one for
 # each clock, and says so (STA-9738). Any other message stops the stage.

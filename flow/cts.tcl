@@ -14,6 +14,7 @@ set_thread_count $layout_threads
 read_layout_views
 read_db $placed
 set_dont_use $dont_use_cells
+protect_port_nets
 read_constraints $constraints
 set_layout_parasitics
 set_routing_layers -signal ${signal_layer_bottom}-${signal_layer_top} -clock $clock_layers

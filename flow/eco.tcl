@@ -14,6 +14,7 @@ set_thread_count $layout_threads
 read_layout_views
 read_db $routed
 set_dont_use $dont_use_cells
+protect_port_nets
 set ::clock_tree_built 1
 read_constraints $constraints
 set_layout_parasitics
@@ -36,14 +37,15 @@ set setup_miss [expr {$setup_before < $eco_setup_margin}]
 set hold_miss [expr {$hold_before < $eco_hold_margin}]
 
 # Repair and route again
-# Setup repair keeps the logic and its pins, hold repair pads the misses
-# alone, and only the nets they touch are routed again.
+# Setup repair keeps the logic, its pins and its buffers (the port buffers
+# among them: one removed at cmd_ready failed the sign-off port check), hold
+# repair pads the misses alone, and only the nets they touch are routed again.
 set changed 0
 if {$setup_miss || $hold_miss} {
     set cells_before [llength [$block getInsts]]
     global_route -start_incremental
     if {$setup_miss} {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     }
     if {$hold_miss} {
         repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit {*}$hold_repair_options

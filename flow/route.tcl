@@ -15,6 +15,7 @@ set_thread_count $layout_threads
 read_layout_views
 read_db $clocked
 set_dont_use $dont_use_cells
+protect_port_nets
 set ::clock_tree_built 1
 read_constraints $constraints
 set_layout_parasitics
