@@ -1,29 +1,51 @@
 Otterburn-DSE integration notes
 ===============================
 
-This page is for you if you place ``dse`` in a memory controller. It lists
-what the block needs from the chip around it. The ports and their behaviour
-are in the interface specification, and the floorplan and clocking in the
-plan.
+``dse`` is the device-sparing engine of one DDR5 channel, hardened as one
+flat block on ASAP7 with a core clock of 1.0625 GHz. This page is for you if
+you place it in the memory controller. It gives the outline and pins, the
+clocks, resets and supply that the block needs from the chip, the budgets it
+was closed to, and the views you get with it. The behaviour at the ports is
+in the interface specification, and the floorplan and clocking in the plan.
+
+The figures come from the signed-off layout (commit 3548577). Pins, views
+and checks are from ``make views``, ``make check-views`` and ``make
+liberty-ports`` on that layout. Clock arrivals, drop and power are from the
+full sign-off run, ``signoff run signoff/dse.toml`` at commit 88ee830, whose
+results are in ``build/signoff-final``. Refresh them with the release
+layout.
 
 Outline and pins
 ----------------
 
-The block is an L whose bounding box is twice as wide as it is high. The
-upper-right quarter is left free for the channel scheduler, so the command and
-snoop pins sit on the two inner edges of that notch. Read-return and write-data
-pins run along the bottom edge device by device, devices 0 to 9, the spare
-lane, then devices 10 to 19. The configuration port, the interrupt, both
-resets and the scan ports are on the left edge. The clock pins are near the
-middle of the bottom edge. Signals use M1 to M7 and the supply mesh M8 and M9.
+The block is an L of 293.76 x 146.88 um whose upper-right quarter, the notch
+from (146.88, 73.44) to (293.76, 146.88), belongs to the channel scheduler.
+The command and snoop pins face the notch. Signals use M1 to M7, and the
+supply mesh M8 and M9.
 
-Supply
-------
+Each interface is held to one edge. Coordinates are pin centres in um, from
+the block's origin at its lower-left corner.
 
-The block's mesh is fed at bump pad footprints of 16 um on M9 at a 25 um pitch.
-The static drop inside the block is reported against 2% of the 0.63 V supply
-at SS. The chip's drop to the bumps adds to it, so the chip's budget for its
-own grid is 2% less the block's figure.
+=============================== ===== ========================== ====================== ==========
+Pins                            Count Edge                       Range                  Layers
+=============================== ===== ========================== ====================== ==========
+clk                             1     bottom                     x = 147.900            M5
+cfg_clk                         1     bottom                     x = 146.892            M5
+``rr_*``                        682   bottom                     x = 2.169 to 284.553   M3, M5, M7
+``wd_*``                        683   bottom                     x = 8.592 to 291.600   M3, M5, M7
+``cmd_*``                       46    notch floor, y = 73.44     x = 148.041 to 161.721 M3, M5, M7
+``snp_*``                       34    notch wall, x = 146.88     y = 74.556 to 81.872   M4, M6
+AXI4-Lite, cfg_irq, cfg_rst_n   108   left                       y = 63.180 to 83.728   M4, M6
+rst_n                           1     left                       y = 2.172              M4
+``scan_*``                      33    left                       y = 2.384 to 8.528     M4, M6
+=============================== ===== ========================== ====================== ==========
+
+Read-return and write-data pins run along the bottom edge device by device,
+devices 0 to 9, the spare lane, then devices 10 to 19, so that each device's
+pins of both buses lie together. Every pin is 0.288 um deep at its layer's
+minimum width. Pins on the bottom and left edges touch the edge. Pins on the
+notch edges stand 0.096 um back from it, and the LEF keeps the strip between
+pin and edge free.
 
 Clocks
 ------
@@ -38,59 +60,304 @@ Pin-to-pin skew, clk to cfg_clk   at most 20 ps, either sign, at every corner
 Scan shift                        both clocks at 10 ns, scan_en high
 ================================= =============================================
 
-The two clocks are related, and paths between them inside the block are timed
-in one core cycle with no synchronizer. The block's constraints add the 20 ps
-of skew to the setup and hold uncertainty of those paths. A Liberty model of
-the block does not show them, so the chip's clock tree must hold the skew
+The two clocks are related, and paths between them inside the block are
+timed in one core cycle with no synchronizer. The block's constraints add the
+20 ps of skew to the setup and hold uncertainty of those paths. The timing
+views do not show these paths, so the chip's clock tree must hold the skew
 between the two pins within 20 ps. With 5% OCV, 200 ps of separate latency
-after the divider already gives 10 ps, so keep the divider close to the block.
+after the divider already gives 10 ps, so keep the divider close to the
+block.
+
+The block's own trees add this latency to the registers that face the ports
+(their mean arrival in the sign-off run's clock check, with a
+BUFx4_ASAP7_75t_L driving each clock pin):
+
+========= ======= ======= =======
+Clock     SS      TT      FF
+========= ======= ======= =======
+clk       231 ps  170 ps  137 ps
+cfg_clk   237 ps  177 ps  143 ps
+========= ======= ======= =======
+
+Balance the chip's registers that talk to the block to these arrivals, not to
+the clock pins. The timing views carry the same latency as clock tree arcs
+and fold it into their setup and hold arcs.
 
 Port timing
 -----------
 
-The block is built to these external budgets. Times are from the clock edge at
-the pin.
+The block is closed to these external budgets. Each counts from the clock
+edge at the block's port registers, that is, from the clock pin plus the
+latency above.
 
 =============================== ======================= =====================
 Ports                           Input delay             Output delay
 =============================== ======================= =====================
-``rr_*`` (read return)          330 ps                  --
-``wd_*`` (write data)           375 ps                  375 ps
+``rr_*`` (read return)          330 ps                  none
+``wd_*`` (write data)           375 ps (wd_ready)       375 ps
 ``cmd_*``, ``snp_*``, rst_n     425 ps                  425 ps
 ``cfg_*`` (on cfg_clk)          940 ps                  940 ps
+``scan_*`` in functional mode   282 ps (565 ps for      282 ps (565 ps for
+                                chain 15)               chain 15)
 =============================== ======================= =====================
 
-Inputs are taken as driven by BUFx4_ASAP7_75t_L, and each output drives 10 fF.
+Inputs were timed as driven by BUFx4_ASAP7_75t_L and each output as driving
+10 fF. The minimum input and output delay is 0 for every port, so hold
+needs nothing from the chip beyond balanced clocks.
+
+Resets and flush
+----------------
+
+rst_n and cfg_rst_n are synchronous to their own clocks and active low.
+Either may be asserted alone, with its clock running, for at least one full
+cycle of that clock (two core cycles for cfg_rst_n). Assert both together at
+power-up, which also sets the read epoch to 0. The outputs come from
+registers, so each port's valid and ready outputs go low at the first edge
+of its clock that samples its reset low, and a transfer in the cycle before
+that edge completes normally. A configuration reset reaches the core one
+cfg_clk cycle after the pin.
+
+After a core reset the engine holds cmd_flush high from the reset until it
+samples cmd_flush_ack high, and it offers no command and drops every returned
+beat while cmd_flush is high. The scheduler must discard every engine read
+that it has not fully returned and every held write-data beat whose write
+command it has not accepted, then raise cmd_flush_ack and hold it until
+cmd_flush falls. cmd_flush falls in the cycle after the engine samples the
+acknowledge, which it samples only while rst_n is high. The interface specification (Resets, Command) states both in
+full.
 
 Scheduler contract
 ------------------
 
-The scheduler must do the following. Each rule is stated in full in the
-interface specification's section of the same name.
+Besides the flush, the scheduler must do the following. Each rule is stated
+in full in the interface specification's section of the same name.
 
-* Command. Discard every engine read not yet returned and every held write-data
-  beat whose write command is not yet accepted when cmd_flush is high, and only
-  then raise cmd_flush_ack. Hold cmd_flush_ack until cmd_flush falls.
-* Command. Perform an engine write before every live write to that line whose
-  snoop is accepted in or after the cycle in which the write command is first
-  offered.
-* Live-write snoop. Offer the snoop of a live write before ordering the write,
-  and order it in the cycle the snoop transfers.
-* Live-write snoop. Keep serving engine commands, returns and write data while
-  snp_ready is low.
-* Read return. Return beats only against outstanding reads, with their tag.
+* Command. Perform an engine write before every live write to that line
+  whose snoop is accepted in or after the cycle in which the write command is
+  first offered.
+* Live-write snoop. Offer the snoop of a live write before ordering the
+  write, and order it in the cycle the snoop transfers.
+* Live-write snoop. Keep serving engine commands, returns and write data
+  while snp_ready is low.
+* Read return. Return beats only against outstanding reads, with their tag,
+  one a cycle at most.
 
-Resets
+Supply
 ------
 
-rst_n and cfg_rst_n are synchronous to their own clocks and active low. Either
-may be asserted alone. Assert both together at power-up, which also sets the
-read epoch to 0. The engine's outputs come from registers, so they take their
-reset values one edge after the reset is first sampled. A transfer in the
-cycle before that edge completes normally.
+VDD and VSS enter the block on its M9 straps, 2 um wide at a 6 um pitch,
+which the LEF gives as the supply pins (48 VDD and 49 VSS shapes). The
+supply is fed at the chip's bumps, 16 um pads on a 25 um checkerboard: a
+bump stands at every (12.5 + 25 i, 24.8 + 25 j) um whose pad lies wholly over
+the L, VDD where i + j is even and VSS where it is odd, which gives 20 bumps
+a rail.
+
+The specification allows a static drop of 2% on each rail, and the drops of
+block and chip add. The block's own share was measured at TT (0.70 V) on the
+power of the sustained workload, from ideal supplies at the bumps'
+footprints on M9:
+
+===== ================= =========================== ==========================
+Rail  Block's drop      Left for the chip's grid    Worst point
+===== ================= =========================== ==========================
+VDD   0.94% (6.6 mV)    1.06% (7.4 mV)              macro 9 of the line buffer
+VSS   0.81% (5.7 mV)    1.19% (8.3 mV)              macro 8 of the line buffer
+===== ================= =========================== ==========================
+
+These are estimates, since the macros draw their 3 mW budget each (see
+below). The block's power on the sustained workload at TT is 100.1 mW, also
+an estimate.
 
 Scan
 ----
 
-The block holds 16 chains, 15 on clk and one on cfg_clk, each inverting, with
-scan_en shared by all of them. Drive scan_en low in functional mode.
+The block holds 16 scan chains with one shared scan_en. Chains 0 to 14 hold
+the clk registers (914 or 915 flops each) and chain 15 the cfg_clk registers
+(129 flops). Every scan flop has only an inverting output, so a chain
+inverts its data once for each flop, and the chains of odd length (all but
+chains 0, 5 and 10) give out the complement of what went in. In shift mode
+both clocks run at 100 MHz with scan_en high, and the clock gates pass the
+clock. Drive scan_en low in functional mode. The chain lengths are from
+``make scan-shift`` on the final netlist, which shifted a pattern through
+all 16 chains.
+
+Line buffer macros
+------------------
+
+The line buffer is ten fakeram_256x64 macros, in one row of five in each
+arm of the L. The kit has no layout of this macro, so the GDS holds each as
+an empty cell that stands for its LEF outline, and your DRC and LVS must take
+it the same way or merge in the memory layout when there is one. Its timing
+view is typical only, and the block's constraints derate it by 10% instead of
+5%, so every path through a macro is an estimate. Power and drop assume 3 mW
+a macro.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into
+``build/dse/views``. ``make check-views`` reads each one back with the open
+tools and fails on a missing or empty view or on any of the faults below, and
+``make test-views-bad`` shows it failing on eight bad views (a pin dropped
+from the LEF, its supply pins moved to M8, its obstructions left out, the
+notch closed on M7, the slow Liberty cut in half, the setup arcs of rr_valid
+removed, and the GDS and the SPEF cut in half).
+
+``dse.gds``
+    The final stage's merge of the routed layout with the kit's cell layouts.
+    The check reads it with KLayout and fails unless its one top cell is
+    ``dse``, holds shapes, matches the LEF's size within 1 um, places as many
+    macros as the netlist (10), and every other master has a layout. It leaves
+    out the macro layouts, which the kit lacks.
+
+``dse.lef``
+    An abstract of the final database. Its obstructions are cut back to the L
+    and opened over each pin and the strip from the pin to its edge, widened
+    by the layer's spacing, and the view stops if such a strip would cross a
+    shape of the block. The supply pins are the M9 straps. The check fails if
+    the pins differ from the netlist's 1,589 ports, a pin lies off M1 to M7,
+    a supply shape lies off M9, a signal layer has no obstruction, an
+    obstruction lies in the notch, or one closes a pin's way to the nearest
+    edge. The kit has no overlap layer, so the LEF's size is the bounding box,
+    and the notch is only free of obstructions. Antenna figures are left out.
+
+``dse_SS.lib``, ``dse_TT.lib``, ``dse_FF.lib``
+    Written one corner a session on the extracted layout, from the functional
+    constraints without their input drivers. Each has setup and hold arcs for
+    every data input, a clock-to-output arc for every output, and the
+    latency of the block's trees as clock tree arcs. The check fails if the
+    timer cannot read it, its pins differ from the netlist's ports, a data
+    port lacks its arcs, or it does not link with the LEF under a top. It
+    leaves out scan mode (scan_en is held low), the unread spare lane of the
+    read return (``rr_data[671:640]``) and the tied low bits of cfg_bresp and
+    cfg_rresp, which have no arcs.
+
+``dse.v``
+    The final netlist with the scan ports, without fill and tap cells and
+    supply connections. The check links it against the kit's libraries at
+    SS, TT and FF without a message.
+
+``dse.spef``
+    The routed stages' own extraction, with the kit's via resistance, which
+    serves all three corners. The check fails if a driver with loads has no
+    parasitics. The unused carry outputs of adder cells and the unread spare
+    lane drive nothing and have none. With the netlist and the functional
+    constraints it gives the worst slacks below, in ps. Hold reads up to
+    2.7 ps better than in the sign-off run, whose own extraction of the same
+    layout this SPEF does not reproduce exactly.
+
+    ======== ========= ================= ========= =================
+    Corner   Setup     Setup, sign-off   Hold      Hold, sign-off
+    ======== ========= ================= ========= =================
+    SS       29.6      29.5              7.0       7.1
+    TT       154.8     155.7             12.8      10.2
+    FF       216.5     218.5             8.3       5.6
+    ======== ========= ================= ========= =================
+
+``dse_func.sdc``, ``dse_shift.sdc``
+    Each mode's constraints as read after the parasitics, written out in
+    full. The port delays name a register clock pin of this netlist as their
+    reference, so they serve only with it. The check reads them without a
+    message and finds no unconstrained endpoint.
+
+Timing views against the block
+------------------------------
+
+Read the timing views with propagated clocks. With an ideal clock at the top,
+the timer takes the clock for the block's registers and subtracts the view's
+clock tree arcs at the pin. Derate the views' cell arcs as the block's
+constraints do (5% on cell and net delays, no derate on checks): their
+clock-to-output arcs are underated, and their setup and hold arcs already
+hold the block's derates.
+
+``make liberty-ports`` compares, at SS and FF, the views with the block's own
+flat timing of the same netlist and parasitics. For an input the figure is
+the setup requirement at the port, the data path to its first register plus
+the setup time, less that register's clock latency. For an output it is the
+delay from the clock pin to the port. Every port is timed from an edge at its
+clock pin. The flat block is timed with the hand-off constraints once as
+signed off and once without their input drivers, as the views are written.
+Each view is timed under a top with propagated clocks, the block's derates
+and 10 fF on each output. Figures are in ps, from the views of the
+signed-off layout.
+
+================== ====== ============== ============= ============== =============== ======= ==========
+Port               Corner Path and setup Clock latency Flat, sign-off Flat, no driver Liberty Difference
+================== ====== ============== ============= ============== =============== ======= ==========
+``rr_valid``       SS     109.0          113.5         -4.6           13.3            13.3    0.0
+``rr_tag[0]``      SS     121.6          217.8         -96.2          -78.1           -78.1   0.0
+``rr_data[0]``     SS     133.8          221.9         -88.0          -69.6           -69.6   0.0
+``rr_data[639]``   SS     151.1          224.9         -73.8          -55.7           -55.7   0.0
+``wd_ready``       SS     267.0          78.8          188.3          204.4           204.3   -0.1
+``cmd_ready``      SS     352.4          218.6         133.8          151.4           151.3   -0.1
+``cmd_flush_ack``  SS     136.3          203.3         -66.9          -48.8           -48.8   0.0
+``snp_valid``      SS     247.0          216.0         31.0           43.1            43.1    0.0
+``snp_addr[31]``   SS     313.8          216.0         97.8           114.3           114.2   -0.1
+``rst_n``          SS     352.4          219.9         132.5          147.3           147.2   -0.1
+``cfg_awvalid``    SS     137.4          220.0         -82.7          -82.2           -82.2   0.0
+``cfg_araddr[11]`` SS     528.9          220.9         308.0          308.8           318.8   10.0
+``cfg_wdata[31]``  SS     124.4          219.8         -95.3          -95.0           -95.1   -0.1
+``cfg_rready``     SS     125.7          220.1         -94.4          -93.9           -93.5   0.4
+``cfg_rst_n``      SS     217.1          220.0         -3.0           -3.2            -3.4    -0.2
+``wd_valid``       SS                                  478.0          451.8           452.0   0.2
+``wd_tag[0]``      SS                                  527.0          500.8           501.2   0.4
+``wd_data[0]``     SS                                  391.7          365.5           365.6   0.1
+``wd_data[671]``   SS                                  396.7          370.4           370.6   0.2
+``cmd_valid``      SS                                  586.6          560.4           560.7   0.3
+``cmd_addr[31]``   SS                                  484.3          458.0           458.5   0.5
+``cmd_flush``      SS                                  486.3          460.0           460.2   0.2
+``snp_ready``      SS                                  444.7          418.5           418.7   0.2
+``cfg_bvalid``     SS                                  392.2          386.0           386.1   0.1
+``cfg_rdata[31]``  SS                                  396.3          390.1           390.1   0.0
+``cfg_irq``        SS                                  390.9          384.7           384.8   0.1
+``rr_valid``       FF     57.0           67.9          -10.9          -3.7            -3.8    -0.1
+``rr_tag[0]``      FF     65.6           131.4         -65.7          -58.6           -58.6   0.0
+``rr_data[0]``     FF     71.5           133.9         -62.4          -54.9           -54.9   0.0
+``rr_data[639]``   FF     79.4           135.5         -56.1          -48.7           -48.8   -0.1
+``wd_ready``       FF     152.6          46.4          106.2          112.0           112.1   0.1
+``cmd_ready``      FF     206.4          126.7         79.7           86.4            86.3    -0.1
+``cmd_flush_ack``  FF     75.9           119.7         -43.9          -36.8           -36.8   0.0
+``snp_valid``      FF     141.3          127.0         14.3           18.5            20.3    1.8
+``snp_addr[31]``   FF     181.7          127.8         53.8           60.3            62.0    1.7
+``rst_n``          FF     215.5          131.2         84.3           89.5            89.6    0.1
+``cfg_awvalid``    FF     76.2           132.2         -56.0          -55.5           -55.5   0.0
+``cfg_araddr[11]`` FF     309.7          134.1         175.5          176.0           182.6   6.6
+``cfg_wdata[31]``  FF     66.8           133.0         -66.2          -65.6           -65.6   0.0
+``cfg_rready``     FF     67.4           132.2         -64.8          -64.6           -64.5   0.1
+``cfg_rst_n``      FF     126.1          132.2         -6.1           -6.3            -6.3    0.0
+``wd_valid``       FF                                  261.7          251.0           251.4   0.4
+``wd_tag[0]``      FF                                  286.6          276.0           276.3   0.3
+``wd_data[0]``     FF                                  216.1          205.5           205.7   0.2
+``wd_data[671]``   FF                                  221.1          210.4           210.6   0.2
+``cmd_valid``      FF                                  332.7          322.0           322.5   0.5
+``cmd_addr[31]``   FF                                  265.0          254.3           254.7   0.4
+``cmd_flush``      FF                                  258.9          248.2           248.5   0.3
+``snp_ready``      FF                                  249.6          238.9           239.3   0.4
+``cfg_bvalid``     FF                                  221.3          218.2           218.3   0.1
+``cfg_rdata[31]``  FF                                  224.3          221.2           221.2   0.0
+``cfg_irq``        FF                                  219.6          216.5           216.6   0.1
+================== ====== ============== ============= ============== =============== ======= ==========
+
+The columns of the flat block show how the views are built. The path less
+the clock latency gives the requirement, so the latency of the block's trees
+is folded into each arc. The driver that the sign-off puts on every input,
+BUFx4_ASAP7_75t_L, adds to the data path and to the latency of both clocks.
+At SS it moves the requirements by up to 18 ps and the outputs by 26 ps on
+clk and 6 ps on cfg_clk, and your own drivers take its place. Without it, the
+views equal the flat block within 1 ps on every port with arcs (1,552 at
+each corner), except on these, where the views ask for more:
+
+============ ===== ============================================ ================
+Corner       Ports Ports where the view demands more            Largest
+============ ===== ============================================ ================
+SS           14    ``cfg_araddr[11:0]``, ``snp_addr[4:3]``      10.3 ps
+FF           48    ``cfg_araddr[11:0]``, ``snp_addr[31:0]``,    7.0 ps
+                   snp_valid, ``cfg_awaddr[3]``,
+                   ``cfg_wdata[1:0]``
+============ ===== ============================================ ================
+
+The paths from these ports pass cells with two inputs on one net, such as an
+OA332x1 of the cfg_araddr decode and an AO331x1 behind snp_valid. The layout
+tool, which writes the views, adds a delay for inputs that switch together
+(9.2 ps on that OA332x1 at SS), and the sign-off timer does not. The views
+are therefore more demanding than the sign-off on those ports, never less.

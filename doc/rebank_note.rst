@@ -32,11 +32,24 @@ What was shown
 --------------
 
 The testbench's capacity run stalls the write port and fills the window. It
-prints the number of lines held at once (128) and shows that the 129th read
-waits. Every run prints the largest read-return to write-data latency over
-beats that met no contention, which stays within the scheduler's 14-cycle
-write slot. The figures of the last run are in the README.
+prints the number of lines held at once and shows that the 129th read waits.
+Every run prints the largest read-return to write-data latency over beats
+that met no contention. The bench runs of the full sign-off run
+(``signoff run signoff/dse.toml`` at commit 88ee830, results in
+``build/signoff-final``) gave these figures:
 
-No file of the build names the withdrawn shape. The technology set-up
-removes its view from the run-time platform copy, so a reference to it stops
-the build.
+======================================= ========= ======================
+Figure                                  Measured  Required
+======================================= ========= ======================
+Lines held with the write port stalled  128       128, as on 256x128
+Latency without contention              10 cycles 14 cycles at most
+======================================= ========= ======================
+
+No build instantiates the withdrawn shape. No file of the build names it,
+and the technology set-up removes its view from the run-time platform copy,
+so a reference to it stops the build. The sign-off configuration keeps this
+as a planted fault, ``withdrawn_macro``: its patch names
+``fakeram_256x128`` in the SRAM wrapper, and the sign-off ``faults`` check
+requires a fresh synthesis of the patched copy to fail with that name. In
+the same sign-off run the synthesis exited with status 2 and printed
+``fakeram_256x128``.

@@ -7,29 +7,44 @@ set final_db [stage_input FINAL_DB $build_root/final/$design.odb]
 set constraints [stage_input DSE_SDC constraints/dse_func.sdc]
 set out_dir [stage_input STAGE_DIR $build_root/views]
 set view_corner [stage_input VIEW_CORNER ""]
+set view_mode [stage_input VIEW_MODE func]
 file mkdir $out_dir
-set_thread_count $layout_threads
+set_thread_count [stage_input VIEW_THREADS $layout_threads]
+
+# Name the session
+# A session writes either one corner's timing view or one mode's
+# constraints. The functional session also writes the layout, netlist and
+# parasitics.
+if {$view_corner ne ""} {
+    set session $view_corner
+} else {
+    set session $view_mode
+}
+set work_dir $out_dir/work/$session
+file mkdir $work_dir
 
 # Drop the input drivers from the constraints
 # A timing view counts the driving cell of the clock port into every arc,
 # so the views are written from constraints without set_driving_cell.
-set source [open $constraints]
-set lines [split [read $source] \n]
-close $source
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-if {[llength $kept] == [llength $lines]} {
-    error "views: no set_driving_cell line in $constraints"
+set session_constraints $constraints
+if {$view_corner ne ""} {
+    set source [open $constraints]
+    set lines [split [read $source] \n]
+    close $source
+    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+    if {[llength $kept] == [llength $lines]} {
+        error "views: no set_driving_cell line in $constraints"
+    }
+    set session_constraints $work_dir/[file rootname [file tail $constraints]]_views.sdc
+    set target [open $session_constraints w]
+    puts $target [join $kept \n]
+    close $target
+    puts "views: [expr {[llength $lines] - [llength $kept]}] driver lines left out of $session_constraints"
 }
-set view_constraints $out_dir/[file rootname [file tail $constraints]]_views.sdc
-set target [open $view_constraints w]
-puts $target [join $kept \n]
-close $target
-puts "views: [expr {[llength $lines] - [llength $kept]}] driver lines left out of $view_constraints"
 
 # Read the final design at one corner
 # Each corner has a session of its own. With several corners loaded, a
-# view would take the slow clock-to-output at every corner. The session
-# without a corner writes the other views from the full constraints.
+# view would take the slow clock-to-output at every corner.
 if {$view_corner ne ""} {
     read_views $view_corner
 } else {
@@ -37,32 +52,333 @@ if {$view_corner ne ""} {
 }
 read_db $final_db
 set ::clock_tree_built 1
-if {$view_corner ne ""} {
-    read_constraints $view_constraints
-} else {
-    read_constraints $constraints
-}
+read_constraints $session_constraints
 set_layout_parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Extract as the routed stages do
+# The extraction takes the kit's via resistance, and the constraints are
+# read again once the parasitics are in, so that port delays count from the
+# mean clock arrival of the extracted tree. The functional session keeps the
+# parasitics as the SPEF view.
+if {$session eq "func"} {
+    extract_for_timing $out_dir $session_constraints
+} else {
+    extract_for_timing $work_dir $session_constraints
+}
 
 # Write the timing view of the corner
+# The view's setup and hold arcs keep the constraints' derates, and its
+# clock-to-output arcs do not, so a chip that derates cell delays as the
+# block does reads the same port timing as the block's own. A view written by
+# openroad from the same DEF, parasitics and constraints differed from the
+# block's flat timing by up to 31 ps on every port (outputs 28 ps slower at
+# SS), against 1 ps here on all but the ports that doc/integration.rst lists,
+# so the layout tool writes it.
 if {$view_corner ne ""} {
-    set spef $out_dir/${design}_$view_corner.spef
-    write_spef $spef
-    read_spef $spef
+    file delete $work_dir/$design.spef
     set library $out_dir/${design}_$view_corner.lib
+    file delete $library
     write_timing_model -library_name ${design}_$view_corner $library
-    file delete $spef
     puts "views: wrote $library"
+} elseif {$session ne "func"} {
+    file delete $work_dir/$design.spef
 }
 
-# Write layout, netlist, parasitics and constraints
+# Write the constraints of the mode
 if {$view_corner eq ""} {
-    write_spef $out_dir/$design.spef
+    set mode_constraints $out_dir/${design}_$view_mode.sdc
+    file delete $mode_constraints
+    write_sdc $mode_constraints
+    puts "views: wrote $mode_constraints"
+}
+
+# Split a rectilinear outline into rectangles
+# The outline is cut into horizontal bands at every corner, and each band
+# keeps the spans that lie inside it.
+proc outline_rectangles {points} {
+    set ys [lsort -real -unique [lmap point $points { lindex $point 1 }]]
+    set count [llength $points]
+    set rectangles {}
+    foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+        set middle [expr {($bottom + $top) / 2.0}]
+        set crossings {}
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $points $index] x1 y1
+            lassign [lindex $points [expr {($index + 1) % $count}]] x2 y2
+            if {$x1 == $x2 && $middle > min($y1, $y2) && $middle < max($y1, $y2)} {
+                lappend crossings $x1
+            }
+        }
+        foreach {left right} [lsort -real $crossings] {
+            lappend rectangles [list $left $bottom $right $top]
+        }
+    }
+    return $rectangles
+}
+
+# Test two rectangles for a shared area
+proc overlaps {first second} {
+    lassign $first ax1 ay1 ax2 ay2
+    lassign $second bx1 by1 bx2 by2
+    expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}
+}
+
+# Cut one rectangle out of another
+# The remainder is returned as up to four rectangles: below, above, left and
+# right of the hole.
+proc subtract_rectangle {rectangle hole} {
+    if {![overlaps $rectangle $hole]} {
+        return [list $rectangle]
+    }
+    lassign $rectangle x1 y1 x2 y2
+    lassign $hole hx1 hy1 hx2 hy2
+    set pieces {}
+    if {$hy1 > $y1} {
+        lappend pieces [list $x1 $y1 $x2 $hy1]
+    }
+    if {$hy2 < $y2} {
+        lappend pieces [list $x1 $hy2 $x2 $y2]
+    }
+    set low [expr {max($y1, $hy1)}]
+    set high [expr {min($y2, $hy2)}]
+    if {$hx1 > $x1} {
+        lappend pieces [list $x1 $low $hx1 $high]
+    }
+    if {$hx2 < $x2} {
+        lappend pieces [list $hx2 $low $x2 $high]
+    }
+    return $pieces
+}
+
+# Find the strip from a pin to the outline
+# The strip runs from the pin shape to the nearest outline edge that faces
+# it across the pin's full width. It is empty for a pin on the edge.
+proc pin_strip {shape points} {
+    lassign $shape x1 y1 x2 y2
+    set count [llength $points]
+    set best {}
+    set nearest Inf
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $points $index] ex1 ey1
+        lassign [lindex $points [expr {($index + 1) % $count}]] ex2 ey2
+        if {$ey1 == $ey2 && min($ex1, $ex2) <= $x1 && max($ex1, $ex2) >= $x2} {
+            if {$ey1 <= $y1 && $y1 - $ey1 < $nearest} {
+                set nearest [expr {$y1 - $ey1}]
+                set best [list $x1 $ey1 $x2 $y1]
+            }
+            if {$ey1 >= $y2 && $ey1 - $y2 < $nearest} {
+                set nearest [expr {$ey1 - $y2}]
+                set best [list $x1 $y2 $x2 $ey1]
+            }
+        }
+        if {$ex1 == $ex2 && min($ey1, $ey2) <= $y1 && max($ey1, $ey2) >= $y2} {
+            if {$ex1 <= $x1 && $x1 - $ex1 < $nearest} {
+                set nearest [expr {$x1 - $ex1}]
+                set best [list $ex1 $y1 $x1 $y2]
+            }
+            if {$ex1 >= $x2 && $ex1 - $x2 < $nearest} {
+                set nearest [expr {$ex1 - $x2}]
+                set best [list $x2 $y1 $ex1 $y2]
+            }
+        }
+    }
+    return [list $nearest $best]
+}
+
+# List the openings for every signal pin
+# Each opening covers the pin and its strip, widened by the layer's minimum
+# spacing, so that a wire of the pin's width can enter it. The block's own
+# spacing rules keep every other net at least that far from the pin.
+# Returns dictionaries from layer to openings and to widened strips, and
+# stops on a pin that stands further than the reach from the outline.
+proc pin_openings {block points reach} {
+    set microns [$block getDbUnitsPerMicron]
+    set openings {}
+    set strips {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                set spacing [expr {double([[$box getTechLayer] getSpacing]) / $microns}]
+                set shape [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                    expr {double($value) / $microns}
+                }]
+                lassign [pin_strip $shape $points] distance strip
+                if {$distance > $reach} {
+                    error "views: pin [$bterm getName] stands $distance um from the outline"
+                }
+                set area $shape
+                if {$distance > 0} {
+                    lassign $shape x1 y1 x2 y2
+                    lassign $strip sx1 sy1 sx2 sy2
+                    set area [list [expr {min($x1, $sx1)}] [expr {min($y1, $sy1)}] [expr {max($x2, $sx2)}] [expr {max($y2, $sy2)}]]
+                    if {$sx1 == $x1 && $sx2 == $x2} {
+                        set widened [list [expr {$sx1 - $spacing}] $sy1 [expr {$sx2 + $spacing}] $sy2]
+                    } else {
+                        set widened [list $sx1 [expr {$sy1 - $spacing}] $sx2 [expr {$sy2 + $spacing}]]
+                    }
+                    dict lappend strips $layer $widened
+                }
+                lassign $area x1 y1 x2 y2
+                dict lappend openings $layer [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] \
+                    [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+            }
+        }
+    }
+    return [list $openings $strips]
+}
+
+# Check that no strip crosses a shape of the block
+# The abstract written without growth holds every shape of the block other
+# than the pins, so a strip that meets one of them would open a way into
+# the block's own wiring.
+proc check_strips {exact_lef strips} {
+    set bounds {}
+    dict for {layer layer_strips} $strips {
+        set xs [concat [lmap strip $layer_strips { lindex $strip 0 }] [lmap strip $layer_strips { lindex $strip 2 }]]
+        set ys [concat [lmap strip $layer_strips { lindex $strip 1 }] [lmap strip $layer_strips { lindex $strip 3 }]]
+        dict set bounds $layer [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    set source [open $exact_lef]
+    set inside 0
+    set layer ""
+    set crossed 0
+    while {[gets $source line] >= 0} {
+        if {!$inside} {
+            set inside [regexp {^\s*OBS\s*$} $line]
+            continue
+        }
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            continue
+        }
+        if {![dict exists $strips $layer] || ![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            continue
+        }
+        lassign [dict get $bounds $layer] bx1 by1 bx2 by2
+        if {$x1 >= $bx2 || $bx1 >= $x2 || $y1 >= $by2 || $by1 >= $y2} {
+            continue
+        }
+        foreach strip [dict get $strips $layer] {
+            if {[overlaps [list $x1 $y1 $x2 $y2] $strip]} {
+                puts "views: strip $strip on $layer crosses a shape of the block"
+                incr crossed
+            }
+        }
+    }
+    close $source
+    if {$crossed} {
+        error "views: $crossed pin strips cross shapes of the block"
+    }
+}
+
+# Shape the abstract's obstructions
+# The abstract obstructs the whole bounding box, so the notch that the
+# channel scheduler owns would be closed on every layer. It also lays its
+# obstructions over the pins, and the command and snoop pins stand back
+# from the notch edge, so a router outside could reach none of them. Each
+# obstruction is cut back to the L, since no shape of the block lies outside
+# it, and each pin's shape and its strip to the edge are cut out of the
+# obstructions on the pin's layer.
+proc shape_obstructions {lef outline openings} {
+    set source [open $lef]
+    set lines [split [read $source] \n]
+    close $source
+    set kept {}
+    set inside 0
+    set layer ""
+    set pending ""
+    set before 0
+    set after 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+            set inside 0
+        }
+        if {!$inside} {
+            lappend kept $line
+            continue
+        }
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set pending $line
+            continue
+        }
+        if {[regexp {^\s*POLYGON\s} $line]} {
+            error "views: the abstract has an obstruction polygon, which the clip does not take"
+        }
+        if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+            lappend kept $line
+            continue
+        }
+        incr before
+        set pieces {}
+        foreach piece $outline {
+            lassign $piece left bottom right top
+            set clipped [list [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] \
+                [expr {min($x2, $right)}] [expr {min($y2, $top)}]]
+            if {[lindex $clipped 0] < [lindex $clipped 2] && [lindex $clipped 1] < [lindex $clipped 3]} {
+                lappend pieces $clipped
+            }
+        }
+        if {[dict exists $openings $layer]} {
+            set holes {}
+            foreach hole [dict get $openings $layer] {
+                lassign $hole hx1 hy1 hx2 hy2
+                if {$hx1 < $x2 && $x1 < $hx2 && $hy1 < $y2 && $y1 < $hy2} {
+                    lappend holes $hole
+                }
+            }
+            foreach hole $holes {
+                set remaining {}
+                foreach piece $pieces {
+                    lappend remaining {*}[subtract_rectangle $piece $hole]
+                }
+                set pieces $remaining
+            }
+        }
+        if {[llength $pieces] && $pending ne ""} {
+            lappend kept $pending
+            set pending ""
+        }
+        foreach piece $pieces {
+            lappend kept [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$piece]
+            incr after
+        }
+    }
+    set target [open $lef w]
+    puts -nonewline $target [join $kept \n]
+    close $target
+    puts "views: $before obstructions clipped to the outline and opened at the pins, as $after"
+}
+
+# Write the LEF abstract
+# Pins may stand up to 1 um inside the outline. The abstract written without
+# growth holds the block's shapes and serves only to check the pin strips.
+if {$session eq "func"} {
+    set block [ord::get_db_block]
+    set microns [$block getDbUnitsPerMicron]
+    set outline_points [lmap point [[$block getDieAreaPolygon] getPoints] {
+        lmap value $point { expr {double($value) / $microns} }
+    }]
+    lassign [pin_openings $block $outline_points 1.0] openings strips
+    write_abstract_lef -bloat_factor 0 $work_dir/exact.lef
+    check_strips $work_dir/exact.lef $strips
+    file delete $work_dir/exact.lef
+    puts "views: [llength [concat {*}[dict values $strips]]] pin strips cross no shape of the block"
     write_abstract_lef $out_dir/$design.lef
-    write_verilog $out_dir/$design.v
-    write_sdc $out_dir/$design.sdc
-    foreach view [list $design.lef $design.v $design.spef $design.sdc] {
+    shape_obstructions $out_dir/$design.lef [outline_rectangles $outline_points] $openings
+}
+
+# Write the netlist
+# Fill and tap cells are left out. They join only the supplies, which the
+# netlist does not carry, and have no timing view.
+if {$session eq "func"} {
+    write_verilog -remove_cells [concat $filler_cells [list $tap_master]] $out_dir/$design.v
+    foreach view [list $design.lef $design.v $design.spef ${design}_func.sdc] {
         if {![file exists $out_dir/$view] || ![file size $out_dir/$view]} {
             error "views: $out_dir/$view is missing or empty"
         }

@@ -97,22 +97,109 @@ $(FINAL_DIR)/dse.odb: $(FINAL_DIR)/inputs.sha256
 layout: final layout-notes
 
 # Hand-off views
-# Each corner's timing view is written in a session of its own.
-views: $(VIEWS_DIR)/dse.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dse_$(corner).lib)
+# Each corner's timing view and each mode's constraints are written in a
+# session of their own. The functional session also writes the layout,
+# netlist and parasitics views, and the GDS is the final stage's own.
+VIEW_SHIFT_SDC ?= constraints/dse_shift.sdc
+VIEW_THREADS ?=
+VIEW_FILES := $(VIEWS_DIR)/dse.gds $(VIEWS_DIR)/dse.lef $(VIEWS_DIR)/dse_shift.sdc \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dse_$(corner).lib)
+
+$(VIEWS_DIR)/inputs.sha256: $(VIEW_SHIFT_SDC)
+$(VIEWS_DIR)/dse_shift.sdc: SHELL := /bin/bash
+$(VIEWS_DIR)/dse_shift.sdc: .SHELLFLAGS := -o pipefail -ec
+
+views: $(VIEW_FILES)
+
+# Run one view session
+define run_view_session
+	rm -f $@
+	FINAL_DB=$(FINAL_DIR)/dse.odb STAGE_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEW_THREADS) $(1) \
+	    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(2).log || { rm -f $@; exit 1; }
+	@test -s $@ || { echo "layout: $@ was not written"; exit 1; }
+endef
 
 $(VIEWS_DIR)/dse.lef: $(VIEWS_DIR)/inputs.sha256
-	@echo "layout: layout, netlist, parasitics and constraints views"
-	rm -f $@
-	FINAL_DB=$(FINAL_DIR)/dse.odb DSE_SDC=$(LAYOUT_SDC) STAGE_DIR=$(VIEWS_DIR) \
-	    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views.log || { rm -f $@; exit 1; }
-	@test -s $@ || { echo "layout: no LEF view written"; exit 1; }
+	@echo "layout: layout, netlist, parasitics and functional constraints views"
+	$(call run_view_session,DSE_SDC=$(LAYOUT_SDC) VIEW_MODE=func,views)
+
+$(VIEWS_DIR)/dse_shift.sdc: $(VIEWS_DIR)/inputs.sha256
+	@echo "layout: shift constraints view"
+	$(call run_view_session,DSE_SDC=$(VIEW_SHIFT_SDC) VIEW_MODE=shift,views_shift)
 
 $(VIEWS_DIR)/dse_%.lib: $(VIEWS_DIR)/inputs.sha256
 	@echo "layout: timing view at $*"
-	rm -f $@
-	FINAL_DB=$(FINAL_DIR)/dse.odb DSE_SDC=$(LAYOUT_SDC) STAGE_DIR=$(VIEWS_DIR) VIEW_CORNER=$* \
-	    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_$*.log || { rm -f $@; exit 1; }
-	@test -s $@ || { echo "layout: no timing view written at $*"; exit 1; }
+	$(call run_view_session,DSE_SDC=$(LAYOUT_SDC) VIEW_CORNER=$*,views_$*)
+
+$(VIEWS_DIR)/dse.gds: $(FINAL_DIR)/dse.odb
+	@echo "layout: GDS view from $(FINAL_DIR)"
+	@test -s $(FINAL_DIR)/dse.gds || { echo "layout: no GDS in $(FINAL_DIR)"; exit 1; }
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/dse.gds $@.new
+	mv $@.new $@
+
+# Read every view back
+# Each corner's timing view and the netlist with its parasitics are read in
+# sessions of their own, the LEF and GDS once. A missing or empty view fails
+# before any session runs.
+OPENROAD_RUN ?= openroad -no_init -exit
+VIEW_MACROS ?= fakeram_256x64
+VIEW_CHECK_DIR ?= $(FLOW_DIR)/views_check
+VIEW_BAD_DIR ?= $(FLOW_DIR)/views_bad
+VIEW_CHECK_THREADS ?= 4
+VIEW_CHECK_SESSIONS ?= gds layout $(foreach corner,$(VIEW_CORNERS),netlist-$(corner) model-$(corner)) netlist-SS-shift
+VIEW_NAMES := dse.gds dse.lef dse.v dse.spef dse_func.sdc dse_shift.sdc $(foreach corner,$(VIEW_CORNERS),dse_$(corner).lib)
+
+.PHONY: check-views test-views-bad liberty-ports
+
+check-views:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@missing=""; \
+	for view in $(VIEW_NAMES); do \
+	    if [ -s $(VIEWS_DIR)/$$view ]; then ls -l $(VIEWS_DIR)/$$view | awk '{print "check_views: figure view", $$NF, $$5, "bytes"}'; \
+	    else missing="$$missing $$view"; fi; \
+	done; \
+	if [ -n "$$missing" ]; then echo "check_views: FAIL views missing or empty:$$missing"; exit 1; fi
+	@failed=""; \
+	for session in $(VIEW_CHECK_SESSIONS); do \
+	    echo "check_views: session $$session"; \
+	    log=$(VIEW_CHECK_DIR)/$$session.log; \
+	    if [ $$session = gds ]; then \
+	        $(PYTHON_EXE) flow/check_views_gds.py --gds $(VIEWS_DIR)/dse.gds --lef $(VIEWS_DIR)/dse.lef \
+	            --netlist $(VIEWS_DIR)/dse.v --top dse $(foreach macro,$(VIEW_MACROS),--macro $(macro)) > $$log 2>&1; \
+	    else \
+	        VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) CHECK_SESSION=$$session CHECK_THREADS=$(VIEW_CHECK_THREADS) \
+	            $(OPENROAD_RUN) flow/check_views.tcl > $$log 2>&1; \
+	    fi || failed="$$failed $$session"; \
+	    grep -E "^check_views: (FAIL|PASS|figure)" $$log || tail -n 5 $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_views: failed:$$failed"; exit 1; fi; \
+	echo "check_views: every view read back"
+
+# Show that the view check fails on bad views
+test-views-bad:
+	VIEWS_DIR=$(VIEWS_DIR) BAD_DIR=$(VIEW_BAD_DIR) CHECK_THREADS=$(VIEW_CHECK_THREADS) VIEW_MACROS="$(VIEW_MACROS)" \
+	    OPENROAD_RUN="$(OPENROAD_RUN)" PYTHON_EXE=$(PYTHON_EXE) tests/views_bad/run.sh
+
+# Compare the timing views with the block's own port timing
+# The flat block is timed with the hand-off netlist and parasitics, once in
+# sign-off conditions and once without input drivers, as the views are
+# written, and each view under a top. The table goes to
+# $(PORTS_DIR)/liberty_ports.rst.
+PORTS_DIR ?= $(FLOW_DIR)/liberty_ports
+PORTS_CORNERS ?= SS FF
+PORTS_SESSIONS := $(foreach corner,$(PORTS_CORNERS),flat-$(corner)-signoff flat-$(corner)-nodriver view-$(corner)) table
+
+liberty-ports:
+	@mkdir -p $(PORTS_DIR)
+	@for session in $(PORTS_SESSIONS); do \
+	    echo "ports: session $$session"; \
+	    VIEWS_DIR=$(VIEWS_DIR) PORTS_DIR=$(PORTS_DIR) PORTS_SESSION=$$session PORTS_CORNERS="$(PORTS_CORNERS)" \
+	        $(OPENROAD_RUN) -threads $(VIEW_CHECK_THREADS) flow/liberty_ports.tcl > $(PORTS_DIR)/$$session.log 2>&1 || \
+	        { tail -n 5 $(PORTS_DIR)/$$session.log; echo "ports: session $$session failed"; exit 1; }; \
+	done
+	@cat $(PORTS_DIR)/liberty_ports.rst
+	@grep "^ports: " $(PORTS_DIR)/table.log
 
 # Collect the stage figures
 layout-notes:

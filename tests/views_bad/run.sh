@@ -1,0 +1,138 @@
+#!/usr/bin/env bash
+# View checks on bad views
+
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+views=${VIEWS_DIR:-build/dse/views}
+work=${BAD_DIR:-build/dse/views_bad}
+openroad_run=${OPENROAD_RUN:-openroad -no_init -exit}
+python=${PYTHON_EXE:-python3}
+threads=${CHECK_THREADS:-4}
+macros=${VIEW_MACROS:-fakeram_256x64}
+
+# Check inputs
+for view in dse.gds dse.lef dse.v dse.spef dse_func.sdc dse_SS.lib; do
+    if [ ! -s "$views/$view" ]; then
+        echo "views_bad: missing $views/$view"
+        exit 1
+    fi
+done
+rm -rf "$work"
+mkdir -p "$work"
+failures=0
+
+# Run one case
+# A case passes only when the check exits nonzero and prints the expected
+# line, so a check that could not run counts against it.
+run_case() {
+    local name=$1 expected=$2
+    shift 2
+    local log=$work/$name.log
+    local status=0
+    echo "views_bad: case $name, expecting /$expected/"
+    "$@" > "$log" 2>&1 || status=$?
+    if [ "$status" -eq 0 ]; then
+        echo "views_bad: case $name passed, but it should have failed"
+        failures=$((failures + 1))
+    elif ! grep -q -E "$expected" "$log"; then
+        echo "views_bad: case $name failed (exit $status) without the expected line, see $log"
+        tail -n 5 "$log"
+        failures=$((failures + 1))
+    else
+        grep -E "$expected" "$log" | head -n 3 | sed 's/^/    /'
+        echo "views_bad: case $name failed as expected"
+    fi
+}
+
+# Make a views folder with one bad view
+# Every other view is a link to the good one.
+bad_views() {
+    local name=$1 view=$2
+    local folder=$work/$name
+    mkdir -p "$folder"
+    for file in "$views"/dse*; do
+        ln -sf "$(realpath "$file")" "$folder/$(basename "$file")"
+    done
+    rm -f "$folder/$view"
+    echo "$folder"
+}
+
+# Run one check session on a views folder
+check_session() {
+    local folder=$1 session=$2
+    VIEWS_DIR=$folder CHECK_DIR=$folder/check CHECK_SESSION=$session CHECK_THREADS=$threads \
+        $openroad_run flow/check_views.tcl
+}
+
+# Run the GDS check on a views folder
+check_gds() {
+    local folder=$1
+    local arguments=(--gds "$folder/dse.gds" --lef "$folder/dse.lef" --netlist "$folder/dse.v" --top dse)
+    for macro in $macros; do
+        arguments+=(--macro "$macro")
+    done
+    "$python" flow/check_views_gds.py "${arguments[@]}"
+}
+
+# Edit a copy of a view with a Perl program
+# The copy must differ from the view, or the case would test nothing.
+edit_view() {
+    local name=$1 view=$2 program=$3
+    local folder
+    folder=$(bad_views "$name" "$view")
+    perl -0777 -pe "$program" "$views/$view" > "$folder/$view"
+    if cmp -s "$views/$view" "$folder/$view"; then
+        echo "views_bad: the edit of $name changed nothing in $view" >&2
+        return 1
+    fi
+    echo "$folder"
+}
+
+# Cut a copy of a view in half
+truncate_view() {
+    local name=$1 view=$2
+    local folder size
+    folder=$(bad_views "$name" "$view")
+    size=$(stat -c %s "$views/$view")
+    head -c $((size / 2)) "$views/$view" > "$folder/$view"
+    echo "$folder"
+}
+
+# Drop a pin from the LEF
+folder=$(edit_view lef_pin_missing dse.lef 's/^  PIN cmd_valid\n.*?^  END cmd_valid\n//ms')
+run_case lef_pin_missing "^check_views: FAIL lef_pins: 1 netlist ports have no pin" check_session "$folder" layout
+
+# Move the supply pins to M8
+folder=$(edit_view lef_supply_m8 dse.lef 's/(^  PIN (VDD|VSS)\n.*?)LAYER M9 ;/$1LAYER M8 ;/gms')
+run_case lef_supply_m8 "^check_views: FAIL lef_supply: VDD" check_session "$folder" layout
+
+# Leave out the obstructions
+folder=$(edit_view lef_no_obstructions dse.lef 's/^  OBS\n.*?^  END\n//ms')
+run_case lef_no_obstructions "^check_views: FAIL lef_obstructions: no obstruction on M2" check_session "$folder" layout
+
+# Close the notch on M7, as an abstract of the bounding box does
+folder=$(edit_view lef_notch_closed dse.lef 's/^(  OBS\n)/$1    LAYER M7 ;\n     RECT  146.880 73.440 293.760 146.880 ;\n/m')
+run_case lef_notch_closed "^check_views: FAIL lef_notch: 1 obstructions on M7" check_session "$folder" layout
+
+# Cut the slow timing view in half
+folder=$(truncate_view liberty_truncated dse_SS.lib)
+run_case liberty_truncated "^check_views: FAIL liberty_SS" check_session "$folder" model-SS
+
+# Drop the setup arcs of rr_valid from the slow timing view
+folder=$(edit_view liberty_no_setup dse_SS.lib 's/(pin\("rr_valid"\) \{.*?)timing\(\) \{\s*related_pin : "clk";\s*timing_type : setup_rising;.*?\n        \}\n      \}\n/$1/s')
+run_case liberty_no_setup "^check_views: FAIL liberty_SS_arcs: 1 ports without a setup arc, first rr_valid" check_session "$folder" model-SS
+
+# Cut the GDS in half
+folder=$(truncate_view gds_truncated dse.gds)
+run_case gds_truncated "^check_views: FAIL gds" check_gds "$folder"
+
+# Cut the parasitics in half
+folder=$(truncate_view spef_truncated dse.spef)
+run_case spef_truncated "^check_views: FAIL spef_" check_session "$folder" netlist-SS
+
+# Give the verdict
+if [ "$failures" -ne 0 ]; then
+    echo "views_bad: $failures cases did not fail as expected"
+    exit 1
+fi
+echo "views_bad: every case failed as expected"
