@@ -73,5 +73,19 @@ netlist and are close to the limit either way. The syndrome bits have no
 inner node named in the RTL (S0 is a plain 20-bit parity), so no synthesis
 setting can give the proof one; they stay undecided.
 
-The figures on the final layout are in the run table (runs/runs.rst) and
-the README.
+On the release layout (the layout of commit f88ab7a, which the release
+commit builds unchanged) the RTL check of ``signoff run signoff/dse.toml
+--only slack,clocks,electrical,rtl`` left 127 of 43,072 compare points to
+random cycles, against 270 on the layout of commit 3548577:
+
+======================================= ============ ============
+Compare points left to random cycles    3548577      Release
+======================================= ============ ============
+Re-encoder check bits                   128          20
+Syndrome bits                           109          107
+Line-buffer addresses                   32           0
+stage5_consistent                       1            0
+All, of 43,072                          270          127
+======================================= ============ ============
+
+The remaining 127 stay listed in the README with this cause.
