@@ -8,12 +8,11 @@ clocks, resets and supply that the block needs from the chip, the budgets it
 was closed to, and the views you get with it. The behaviour at the ports is
 in the interface specification, and the floorplan and clocking in the plan.
 
-The figures come from the signed-off layout (commit 3548577). Pins, views
-and checks are from ``make views``, ``make check-views`` and ``make
-liberty-ports`` on that layout. Clock arrivals, drop and power are from the
-full sign-off run, ``signoff run signoff/dse.toml`` at commit 88ee830, whose
-results are in ``build/signoff-final``. Refresh them with the release
-layout.
+The figures come from the release layout, which ``make signoff`` built from
+a clean checkout of commit d970bc9 (runs/release_1.0.rst). Pins, views and
+checks are from ``make views``, ``make check-views`` and ``make
+liberty-ports`` on that layout. Clock arrivals, drop, power and sign-off
+slack are from the full sign-off run of that layout with ``--record``.
 
 Outline and pins
 ----------------
@@ -75,8 +74,8 @@ BUFx4_ASAP7_75t_L driving each clock pin):
 ========= ======= ======= =======
 Clock     SS      TT      FF
 ========= ======= ======= =======
-clk       231 ps  170 ps  137 ps
-cfg_clk   237 ps  177 ps  143 ps
+clk       247 ps  182 ps  145 ps
+cfg_clk   235 ps  176 ps  142 ps
 ========= ======= ======= =======
 
 Balance the chip's registers that talk to the block to these arrivals, not to
@@ -160,12 +159,12 @@ footprints on M9:
 ===== ================= =========================== ==========================
 Rail  Block's drop      Left for the chip's grid    Worst point
 ===== ================= =========================== ==========================
-VDD   0.94% (6.6 mV)    1.06% (7.4 mV)              macro 9 of the line buffer
-VSS   0.81% (5.7 mV)    1.19% (8.3 mV)              macro 8 of the line buffer
+VDD   0.92% (6.5 mV)    1.08% (7.6 mV)              macro 9 of the line buffer
+VSS   0.81% (5.6 mV)    1.19% (8.4 mV)              macro 8 of the line buffer
 ===== ================= =========================== ==========================
 
 These are estimates, since the macros draw their 3 mW budget each (see
-below). The block's power on the sustained workload at TT is 100.1 mW, also
+below). The block's power on the sustained workload at TT is 99.4 mW, also
 an estimate.
 
 Scan
@@ -238,20 +237,22 @@ removed, and the GDS and the SPEF cut in half).
     SS, TT and FF without a message.
 
 ``dse.spef``
-    The routed stages' own extraction, with the kit's via resistance, which
-    serves all three corners. The check fails if a driver with loads has no
-    parasitics. The unused carry outputs of adder cells and the unread spare
-    lane drive nothing and have none. With the netlist and the functional
-    constraints it gives the worst slacks below, in ps. Hold reads up to
-    2.7 ps better than in the sign-off run, whose own extraction of the same
-    layout this SPEF does not reproduce exactly.
+    The routed stages' extraction, made by openroad with the kit's via
+    resistance, which serves all three corners. Apart from its header it is
+    the same file as the sign-off run's own extraction of the release layout.
+    The check fails if a driver with loads has no parasitics. The unused
+    carry outputs of adder cells and the unread spare lane drive nothing and
+    have none. With the netlist and the functional constraints, timed in
+    openroad, it gives the worst slacks below, in ps, beside the sign-off
+    run's; hold reads up to 2.6 ps better at TT and 1.3 ps at SS, and equal
+    at FF.
 
     ======== ========= ================= ========= =================
     Corner   Setup     Setup, sign-off   Hold      Hold, sign-off
     ======== ========= ================= ========= =================
-    SS       29.6      29.5              7.0       7.1
-    TT       154.8     155.7             12.8      10.2
-    FF       216.5     218.5             8.3       5.6
+    SS       28.6      27.1              4.3       3.0
+    TT       150.4     150.6             7.4       4.8
+    FF       211.7     213.4             1.8       1.8
     ======== ========= ================= ========= =================
 
 ``dse_func.sdc``, ``dse_shift.sdc``
@@ -284,65 +285,65 @@ signed-off layout.
 ================== ====== ============== ============= ============== =============== ======= ==========
 Port               Corner Path and setup Clock latency Flat, sign-off Flat, no driver Liberty Difference
 ================== ====== ============== ============= ============== =============== ======= ==========
-``rr_valid``       SS     109.0          113.5         -4.6           13.3            13.3    0.0
-``rr_tag[0]``      SS     121.6          217.8         -96.2          -78.1           -78.1   0.0
-``rr_data[0]``     SS     133.8          221.9         -88.0          -69.6           -69.6   0.0
-``rr_data[639]``   SS     151.1          224.9         -73.8          -55.7           -55.7   0.0
-``wd_ready``       SS     267.0          78.8          188.3          204.4           204.3   -0.1
-``cmd_ready``      SS     352.4          218.6         133.8          151.4           151.3   -0.1
-``cmd_flush_ack``  SS     136.3          203.3         -66.9          -48.8           -48.8   0.0
-``snp_valid``      SS     247.0          216.0         31.0           43.1            43.1    0.0
-``snp_addr[31]``   SS     313.8          216.0         97.8           114.3           114.2   -0.1
-``rst_n``          SS     352.4          219.9         132.5          147.3           147.2   -0.1
-``cfg_awvalid``    SS     137.4          220.0         -82.7          -82.2           -82.2   0.0
-``cfg_araddr[11]`` SS     528.9          220.9         308.0          308.8           318.8   10.0
-``cfg_wdata[31]``  SS     124.4          219.8         -95.3          -95.0           -95.1   -0.1
-``cfg_rready``     SS     125.7          220.1         -94.4          -93.9           -93.5   0.4
-``cfg_rst_n``      SS     217.1          220.0         -3.0           -3.2            -3.4    -0.2
-``wd_valid``       SS                                  478.0          451.8           452.0   0.2
-``wd_tag[0]``      SS                                  527.0          500.8           501.2   0.4
-``wd_data[0]``     SS                                  391.7          365.5           365.6   0.1
-``wd_data[671]``   SS                                  396.7          370.4           370.6   0.2
-``cmd_valid``      SS                                  586.6          560.4           560.7   0.3
-``cmd_addr[31]``   SS                                  484.3          458.0           458.5   0.5
-``cmd_flush``      SS                                  486.3          460.0           460.2   0.2
-``snp_ready``      SS                                  444.7          418.5           418.7   0.2
-``cfg_bvalid``     SS                                  392.2          386.0           386.1   0.1
-``cfg_rdata[31]``  SS                                  396.3          390.1           390.1   0.0
-``cfg_irq``        SS                                  390.9          384.7           384.8   0.1
-``rr_valid``       FF     57.0           67.9          -10.9          -3.7            -3.8    -0.1
-``rr_tag[0]``      FF     65.6           131.4         -65.7          -58.6           -58.6   0.0
-``rr_data[0]``     FF     71.5           133.9         -62.4          -54.9           -54.9   0.0
-``rr_data[639]``   FF     79.4           135.5         -56.1          -48.7           -48.8   -0.1
-``wd_ready``       FF     152.6          46.4          106.2          112.0           112.1   0.1
-``cmd_ready``      FF     206.4          126.7         79.7           86.4            86.3    -0.1
-``cmd_flush_ack``  FF     75.9           119.7         -43.9          -36.8           -36.8   0.0
-``snp_valid``      FF     141.3          127.0         14.3           18.5            20.3    1.8
-``snp_addr[31]``   FF     181.7          127.8         53.8           60.3            62.0    1.7
-``rst_n``          FF     215.5          131.2         84.3           89.5            89.6    0.1
-``cfg_awvalid``    FF     76.2           132.2         -56.0          -55.5           -55.5   0.0
-``cfg_araddr[11]`` FF     309.7          134.1         175.5          176.0           182.6   6.6
-``cfg_wdata[31]``  FF     66.8           133.0         -66.2          -65.6           -65.6   0.0
-``cfg_rready``     FF     67.4           132.2         -64.8          -64.6           -64.5   0.1
-``cfg_rst_n``      FF     126.1          132.2         -6.1           -6.3            -6.3    0.0
-``wd_valid``       FF                                  261.7          251.0           251.4   0.4
-``wd_tag[0]``      FF                                  286.6          276.0           276.3   0.3
-``wd_data[0]``     FF                                  216.1          205.5           205.7   0.2
-``wd_data[671]``   FF                                  221.1          210.4           210.6   0.2
-``cmd_valid``      FF                                  332.7          322.0           322.5   0.5
-``cmd_addr[31]``   FF                                  265.0          254.3           254.7   0.4
-``cmd_flush``      FF                                  258.9          248.2           248.5   0.3
-``snp_ready``      FF                                  249.6          238.9           239.3   0.4
-``cfg_bvalid``     FF                                  221.3          218.2           218.3   0.1
-``cfg_rdata[31]``  FF                                  224.3          221.2           221.2   0.0
-``cfg_irq``        FF                                  219.6          216.5           216.6   0.1
+``rr_valid``       SS     117.5          131.1         -13.6          10.9            10.8    -0.1
+``rr_tag[0]``      SS     142.4          236.1         -93.7          -69.2           -69.3   -0.1
+``rr_data[0]``     SS     210.2          241.8         -31.5          -6.8            -6.8    0.0
+``rr_data[639]``   SS     134.5          241.2         -106.7         -82.1           -82.0   0.1
+``wd_ready``       SS     282.5          91.2          191.4          215.6           215.6   0.0
+``cmd_ready``      SS     373.8          219.2         154.6          178.3           178.3   0.0
+``cmd_flush_ack``  SS     155.6          235.5         -80.0          -55.4           -55.5   -0.1
+``snp_valid``      SS     221.8          220.1         1.6            22.0            25.9    3.9
+``snp_addr[31]``   SS     335.7          222.9         112.8          136.0           139.5   3.5
+``rst_n``          SS     365.6          235.5         130.0          147.4           149.1   1.7
+``cfg_awvalid``    SS     120.9          217.1         -96.2          -96.0           -96.1   -0.1
+``cfg_araddr[11]`` SS     448.3          217.1         231.3          231.9           241.2   9.3
+``cfg_wdata[31]``  SS     107.9          218.3         -110.4         -110.3          -110.3  0.0
+``cfg_rready``     SS     112.8          217.1         -104.3         -104.1          -104.0  0.1
+``cfg_rst_n``      SS     180.7          217.8         -37.1          -37.6           -37.0   0.6
+``wd_valid``       SS                                  495.9          462.7           463.0   0.3
+``wd_tag[0]``      SS                                  508.4          475.3           475.9   0.6
+``wd_data[0]``     SS                                  421.9          388.8           388.9   0.1
+``wd_data[671]``   SS                                  419.6          386.5           386.6   0.1
+``cmd_valid``      SS                                  593.7          560.5           560.9   0.4
+``cmd_addr[31]``   SS                                  514.5          481.3           482.1   0.8
+``cmd_flush``      SS                                  480.8          447.6           448.0   0.4
+``snp_ready``      SS                                  453.5          420.3           420.4   0.1
+``cfg_bvalid``     SS                                  394.7          388.7           388.7   0.0
+``cfg_rdata[31]``  SS                                  400.0          394.0           394.0   0.0
+``cfg_irq``        SS                                  403.9          397.9           398.0   0.1
+``rr_valid``       FF     60.9           77.2          -16.3          -7.5            -7.4    0.1
+``rr_tag[0]``      FF     78.2           137.3         -59.1          -49.9           -49.9   0.0
+``rr_data[0]``     FF     114.5          142.3         -27.8          -18.8           -18.8   0.0
+``rr_data[639]``   FF     72.9           142.9         -69.9          -60.7           -60.8   -0.1
+``wd_ready``       FF     163.5          54.1          109.4          117.9           117.8   -0.1
+``cmd_ready``      FF     219.8          131.7         88.1           96.6            96.6    0.0
+``cmd_flush_ack``  FF     85.0           141.3         -56.4          -47.5           -47.5   0.0
+``snp_valid``      FF     135.4          130.8         4.7            11.3            13.1    1.8
+``snp_addr[31]``   FF     202.3          130.8         71.5           79.6            81.4    1.8
+``rst_n``          FF     241.1          143.9         97.2           102.5           102.5   0.0
+``cfg_awvalid``    FF     68.2           130.8         -62.6          -62.2           -62.2   0.0
+``cfg_araddr[11]`` FF     264.0          132.6         131.3          131.8           139.9   8.1
+``cfg_wdata[31]``  FF     58.1           133.7         -75.6          -75.2           -75.2   0.0
+``cfg_rready``     FF     60.7           130.8         -70.1          -70.0           -70.0   0.0
+``cfg_rst_n``      FF     107.0          130.9         -23.9          -24.1           -23.8   0.3
+``wd_valid``       FF                                  274.7          262.0           262.2   0.2
+``wd_tag[0]``      FF                                  282.2          269.5           269.5   0.0
+``wd_data[0]``     FF                                  236.8          224.1           224.1   0.0
+``wd_data[671]``   FF                                  236.6          223.9           224.0   0.1
+``cmd_valid``      FF                                  333.8          321.1           321.7   0.6
+``cmd_addr[31]``   FF                                  290.9          278.1           278.3   0.2
+``cmd_flush``      FF                                  266.1          253.4           253.4   0.0
+``snp_ready``      FF                                  256.2          243.5           243.7   0.2
+``cfg_bvalid``     FF                                  222.1          219.1           219.2   0.1
+``cfg_rdata[31]``  FF                                  226.5          223.5           223.5   0.0
+``cfg_irq``        FF                                  227.3          224.3           224.4   0.1
 ================== ====== ============== ============= ============== =============== ======= ==========
 
 The columns of the flat block show how the views are built. The path less
 the clock latency gives the requirement, so the latency of the block's trees
 is folded into each arc. The driver that the sign-off puts on every input,
 BUFx4_ASAP7_75t_L, adds to the data path and to the latency of both clocks.
-At SS it moves the requirements by up to 18 ps and the outputs by 26 ps on
+At SS it moves the requirements by up to 25 ps and the outputs by 33 ps on
 clk and 6 ps on cfg_clk, and your own drivers take its place. Without it, the
 views equal the flat block within 1 ps on every port with arcs (1,552 at
 each corner), except on these, where the views ask for more:
@@ -350,14 +351,20 @@ each corner), except on these, where the views ask for more:
 ============ ===== ============================================ ================
 Corner       Ports Ports where the view demands more            Largest
 ============ ===== ============================================ ================
-SS           14    ``cfg_araddr[11:0]``, ``snp_addr[4:3]``      10.3 ps
-FF           48    ``cfg_araddr[11:0]``, ``snp_addr[31:0]``,    7.0 ps
-                   snp_valid, ``cfg_awaddr[3]``,
-                   ``cfg_wdata[1:0]``
+SS           44    ``snp_addr[31:0]``, snp_valid, rst_n,        12.6 ps
+                   ``cfg_araddr[11:8]``, ``cfg_araddr[1:0]``,   (snp_addr[5])
+                   ``cfg_awaddr[11:8]``
+FF           47    ``snp_addr[31:0]``, snp_valid,               8.5 ps
+                   ``cfg_araddr[11:0]``, ``cfg_wdata[1:0]``     (cfg_araddr[0])
 ============ ===== ============================================ ================
 
-The paths from these ports pass cells with two inputs on one net, such as an
-OA332x1 of the cfg_araddr decode and an AO331x1 behind snp_valid. The layout
-tool, which writes the views, adds a delay for inputs that switch together
-(9.2 ps on that OA332x1 at SS), and the sign-off timer does not. The views
-are therefore more demanding than the sign-off on those ports, never less.
+On the layout of commit 3548577 the same ports showed it, and their paths
+were traced to cells with two inputs on one net, such as an OA332x1 of the
+cfg_araddr decode and an AO331x1 behind snp_valid. The layout tool, which
+writes the views, adds a delay for inputs that switch together (9.2 ps on
+that OA332x1 at SS), and the sign-off timer does not. The views are
+therefore more demanding than the sign-off on those ports, never less. This
+stays open: views written by openroad from the same DEF, parasitics and
+constraints fold the late derate into their clock-to-output arcs, and timed
+as above they read every port up to 31 ps off (outputs 28 ps slower at SS),
+so they were not kept.

@@ -34,9 +34,9 @@ What was shown
 The testbench's capacity run stalls the write port and fills the window. It
 prints the number of lines held at once and shows that the 129th read waits.
 Every run prints the largest read-return to write-data latency over beats
-that met no contention. The bench runs of the full sign-off run
-(``signoff run signoff/dse.toml`` at commit 88ee830, results in
-``build/signoff-final``) gave these figures:
+that met no contention. The bench runs of the full sign-off run of the
+release layout (``signoff run signoff/dse.toml --record`` at commit d970bc9,
+runs/release_1.0.rst) gave these figures:
 
 ======================================= ========= ======================
 Figure                                  Measured  Required

@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow from a committed state. Slack is at SS in
-func. Hold before the clock tree uses ideal clocks, and after routing it is
+func, and after routing it is the sign-off command's figure where that was
+run. Hold before the clock tree uses ideal clocks, and after routing it is
 the sign-off command's figure at FF where that was run. Area counts cells and
 macros.
 
@@ -17,4 +18,8 @@ cb05538    routed       +35.5     0.0       +2.7     0        0          62437 1
 a12435a    placement    -39.0     -88.8     6.3      0        not run    58256 16772    routed_hold.rst
 a12435a    routed       >= 0      0.0       -1.5     0        not run    62648 17200    routed_hold.rst
 3548577    routed       +29.5     0.0       +5.6     0        0          66175 17468    signoff_final.rst
+f7afde5    routed       +27.5     0.0       +1.7     0        not run    62527 17191    hold_repair.rst
+7415f7e    synthesis    --        --        --       --       --         53244 15069    equivalence_points.rst
+f88ab7a    routed       +27.1     0.0       +1.8     0        not run    62854 17195    hold_repair.rst
+d970bc9    release      +27.1     0.0       +1.8     0        0          62854 17195    release_1.0.rst
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================
