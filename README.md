@@ -94,6 +94,8 @@ Closed:
   rebuilt the layout byte for byte as the working build had it, wrote the
   views and the picture, and passed the scan shift, reset, floorplan and view
   checks (runs/release_1.0.rst).
+* CI (`.ci/run`) passed on a clean clone of commit 710e23d with an empty
+  HOME in 11 minutes.
 
 Open and known weaknesses:
 
