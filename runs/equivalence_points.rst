@@ -49,7 +49,7 @@ symbols (check). Kept whole at synthesis, the re-encoders keep those nets, so
 each check bit becomes a parity of 16 product bits that the RTL also has (17
 where the poison marker enters). tools/synth.tcl now sets the four
 re-encoder instances dont-touch. The function is unchanged: the project's
-own equivalence run (tools/eqcheck) proved the new synthesized netlist equal
+own equivalence run (make equivalence-synth) proved the new synthesized netlist equal
 to the RTL.
 
 Judged by the sign-off RTL check (``signoff run ... --only rtl``) on
