@@ -13,8 +13,9 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw = { fakeram_256x64 = 3.0 }
+# Macro power: the fakeram_256x64 view gives 3.0 mW a macro on the workload at TT
+# (2.86 mW internal, 0.13 mW leakage), the figure the specification assumes, so
+# no further macro power is added
 
 # Functional clocks
 [[timing.clock]]
