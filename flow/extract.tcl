@@ -1,11 +1,4 @@
 # Parasitic extraction of a routed layout for dse
-#
-# Runs in openroad, whose extractor the sign-off timing also uses, on the DEF
-# that a routed stage writes: the layout tool's own extractor wrote 2.77
-# million parasitic lines against 3.18 million for the same layout, and the
-# flow read input-port hold paths up to 4 ps better than sign-off with it
-# (runs/hold_repair.rst).
-# Each cut layer takes the kit's via resistance.
 
 source flow/setup.tcl
 source flow/config_layout.tcl
@@ -24,6 +17,13 @@ foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 read_def $layout
+
+# Extract as sign-off does
+# This runs in openroad, whose extractor the sign-off timing also uses, on the
+# DEF that a routed stage writes. The layout tool's own extractor wrote 2.77
+# million parasitic lines against 3.18 million for the same layout, and the
+# flow read input-port hold paths up to 4 ps better than sign-off with it
+# (runs/hold_repair.rst). Each cut layer takes the kit's via resistance.
 set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -1,13 +1,6 @@
 #!/usr/bin/env python3
-"""Set the flow's hold slack per endpoint beside a sign-off run's.
+# Hold slack of the flow against sign-off
 
-Reads the endpoint reports that flow/hold_timing.tcl writes (one a corner)
-and the per-endpoint slack table of a sign-off run of the same layout
-(timing/func/CORNER/sta.tsv in its folder), and prints, for each corner, the
-20 endpoints with the least hold slack at sign-off with both figures, and
-how far the flow's slack lies above sign-off's over all endpoints. Exits 1 if
-a file is missing or an endpoint of one side is missing from the other.
-"""
 import argparse
 import re
 import statistics
@@ -38,8 +31,16 @@ def signoff_slacks(path):
     return slacks
 
 
+# Compare the endpoint slacks
+# Reads the endpoint reports that flow/hold_timing.tcl writes (one a corner)
+# and the per-endpoint slack table of a sign-off run of the same layout
+# (timing/func/CORNER/sta.tsv in its folder), and prints, for each corner,
+# the 20 endpoints with the least hold slack at sign-off with both figures,
+# and how far the flow's slack lies above sign-off's over all endpoints.
+# Exits 1 if a file is missing or an endpoint of one side is missing from
+# the other.
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Set the flow's hold slack per endpoint beside a sign-off run's")
     parser.add_argument('--flow', required=True, help='folder of hold_CORNER.end')
     parser.add_argument('--signoff', required=True, help='folder of a sign-off run')
     parser.add_argument('--corners', default='FF SS')

@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
-"""Sort the hold buffers that flow/hold_groups.tcl lists into endpoint groups.
+# Hold buffers by endpoint group
 
-Groups: scan shift (the chain feeds only scan inputs SI from a register),
-input port to register (by port bus), register to macro input, register to
-output port, and register to register D or gate enable. Prints one count a group, and with
---detail the 15 largest driver-to-endpoint register groups. Exits 1 on a
-line it can't read or an empty list.
-"""
 import argparse
 import collections
 import sys
@@ -24,8 +18,14 @@ def group(source, sinks):
     return 'register to register D or gate enable'
 
 
+# Count the buffers of each group
+# Groups: scan shift (the chain feeds only scan inputs SI from a register),
+# input port to register (by port bus), register to macro input, register to
+# output port, and register to register D or gate enable. Prints one count a
+# group, and with --detail the 15 largest driver-to-endpoint register
+# groups. Exits 1 on a line it can't read or an empty list.
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description='Sort the hold buffers that flow/hold_groups.tcl lists into endpoint groups')
     parser.add_argument('listing')
     parser.add_argument('--detail', action='store_true')
     args = parser.parse_args()

@@ -1,12 +1,9 @@
-# Hold buffers of a layout for dse, with what each one feeds
-#
-# Lists every hold buffer (instances named hold*) of LAYOUT_DB that is not
-# in the instance list BASE_NAMES (empty or unset: all of them), with the
-# cell, the first driver ahead of its chain (a register, a port or a gate)
-# and the register, macro or port pins that the chain feeds, through at most
-# five gates. With WRITE_NAMES set, writes LAYOUT_DB's instance names to
-# BASE_NAMES instead. flow/hold_groups.py sorts the list into groups.
+# Hold buffers of a layout for dse
 
+# Read the layout and the base list
+# Hold buffers are the instances named hold*. Those in the instance list
+# BASE_NAMES are left out (empty or unset: none). With WRITE_NAMES set, the
+# layout's instance names are written to BASE_NAMES instead.
 set layout $::env(LAYOUT_DB)
 set base_names [expr {[info exists ::env(BASE_NAMES)] ? $::env(BASE_NAMES) : ""}]
 read_db $layout
@@ -43,6 +40,11 @@ proc is_hold {inst} {
     string match hold* [$inst getName]
 }
 
+# List each hold buffer with what it feeds
+# A line holds the cell, the first driver ahead of the buffer's chain (a
+# register, a port or a gate) and the register, macro or port pins that the
+# chain feeds, through at most five gates. flow/hold_groups.py sorts the list
+# into groups.
 set out [open $::env(HOLD_GROUPS) w]
 set count 0
 foreach inst [$block getInsts] {

@@ -1,10 +1,4 @@
 # Hold slack of every endpoint of a routed layout for dse
-#
-# Times a routed database as the routed stages do (both layout corners in
-# one session, the flow's own extraction, constraints read again after it)
-# and writes each endpoint's hold slack at each corner. flow/hold_correlation.py
-# sets these beside the slacks of a sign-off run of the same layout, and
-# flow/hold_groups.tcl sorts the hold buffers that a repair added.
 
 source flow/setup.tcl
 source flow/config_layout.tcl
@@ -15,6 +9,10 @@ set out_dir [stage_input STAGE_DIR $build_root/hold_timing]
 file mkdir $out_dir
 set_thread_count $layout_threads
 
+# Time the layout as the routed stages do
+# Both layout corners are loaded in one session, with the flow's own
+# extraction and the constraints read again after it. flow/hold_correlation.py
+# sets the endpoint slacks beside those of a sign-off run of the same layout.
 read_layout_views
 read_db $layout
 set ::clock_tree_built 1

@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
-"""Excerpts of the worst paths from a sign-off run's timing reports.
+# Worst path excerpts of a sign-off run
 
-Reads timing/MODE/CORNER/setup.rpt or hold.rpt of a sign-off run folder,
-which hold the worst paths of each path group, and prints the N with the
-least slack over all groups: start, end, slack, the clock arrival at both
-ends, the data path's cells in one line, and the required-time lines. Exits 1
-when the report is missing or no path in it can be read.
-"""
 import argparse
 import re
 import sys
@@ -50,8 +44,14 @@ def excerpt(block):
     return out
 
 
+# Print the worst paths
+# Reads timing/MODE/CORNER/setup.rpt or hold.rpt of a sign-off run folder,
+# which hold the worst paths of each path group, and prints the N with the
+# least slack over all groups: start, end, slack, the clock arrival at both
+# ends, the data path's cells in one line, and the required-time lines.
+# Exits 1 when the report is missing or no path in it can be read.
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Excerpts of the worst paths from a sign-off run's timing reports")
     parser.add_argument('run')
     parser.add_argument('--mode', default='func')
     parser.add_argument('--corner', required=True)

@@ -1,10 +1,4 @@
 # Hold repair records for dse
-#
-# hold-correlation times the final layout as the routed stages do and sets
-# each endpoint's hold slack beside a sign-off run's of the same layout
-# (HOLD_SIGNOFF_DIR, the run's --out folder). hold-groups sorts the hold
-# buffers of the final layout, and those that the routed ECO added, by the
-# endpoints they feed.
 
 ifeq ($(filter %tools/tools.mk,$(MAKEFILE_LIST)),)
 include tools/tools.mk
@@ -24,9 +18,13 @@ hold-timing:
 	    $(PNR_RUN) flow/hold_timing.tcl 2>&1 | tee $(HOLD_DIR)/hold_timing.log
 	@test -s $(HOLD_DIR)/hold_FF.end -a -s $(HOLD_DIR)/hold_SS.end || { echo "hold: no endpoint reports"; exit 1; }
 
+# Set the flow's hold slack beside a sign-off run's
+# HOLD_SIGNOFF_DIR is the --out folder of a sign-off run of the same layout.
 hold-correlation: hold-timing
 	python3 flow/hold_correlation.py --flow $(HOLD_DIR) --signoff $(HOLD_SIGNOFF_DIR) | tee $(HOLD_DIR)/correlation.txt
 
+# Sort the hold buffers by the endpoints they feed
+# Both the final layout's and those that the routed ECO added are listed.
 hold-groups: SHELL := /bin/bash
 hold-groups: .SHELLFLAGS := -o pipefail -ec
 hold-groups:

@@ -115,8 +115,8 @@ Open and known weaknesses:
   gate one level up the tree took that group to 898 but cost setup on the
   snoop paths (+18.5 ps against +24.5 ps by the flow), so it was not kept
   (runs/hold_repair.rst).
-* The timing views are up to 10 ps stricter than the block on a few
-  configuration and snoop ports, where the layout tool that writes them adds
+* The timing views are stricter than the block on 44 ports at SS (by up to
+  12.6 ps) and 47 at FF (by up to 8.5 ps), configuration and snoop ports, where the layout tool that writes them adds
   a delay for two inputs of one cell on one net, which the sign-off timer
   does not (doc/integration.rst, Timing views against the block).
 * Mutant draws with seeds 2 and 3, beside the sign-off default, leave two
