@@ -156,16 +156,21 @@ block and chip add. The block's own share was measured at TT (0.70 V) on the
 power of the sustained workload, from ideal supplies at the bumps'
 footprints on M9:
 
-===== ================= =========================== ==========================
+===== ================= =========================== ==========================================
 Rail  Block's drop      Left for the chip's grid    Worst point
-===== ================= =========================== ==========================
-VDD   0.92% (6.5 mV)    1.08% (7.6 mV)              macro 9 of the line buffer
-VSS   0.81% (5.6 mV)    1.19% (8.4 mV)              macro 8 of the line buffer
-===== ================= =========================== ==========================
+===== ================= =========================== ==========================================
+VDD   0.62% (4.3 mV)    1.38% (9.7 mV)              clock buffer of macro 8 of the line buffer
+VSS   0.53% (3.7 mV)    1.47% (10.3 mV)             a leaf clock buffer near macro 8
+===== ================= =========================== ==========================================
 
-These are estimates, since the macros draw their 3 mW budget each (see
-below). The block's power on the sustained workload at TT is 99.4 mW, also
-an estimate.
+The block's power on the sustained workload at TT is 69.4 mW: 39.5 mW in the
+cells (51.4 mW internal with the macros, 16.6 mW switching, 1.4 mW leakage)
+and 29.9 mW in the ten macros, whose view gives 3.0 mW each, the figure that
+the specification assumes. Budget the block with these. Release 1.0's first
+records gave 99.4 mW and drops of 0.92% and 0.81%, because the limits then
+added the 3 mW a macro once more on top of the macro's own view. The figures
+above are from ``signoff run signoff/dse.toml --only power,ir`` at commit aba3f34 on the release 1.0 layout (runs/baseline/power_ir_1.0.txt).
+They are estimates, since the macro power comes from its Liberty view alone.
 
 Scan
 ----
@@ -188,8 +193,9 @@ arm of the L. The kit has no layout of this macro, so the GDS holds each as
 an empty cell that stands for its LEF outline, and your DRC and LVS must take
 it the same way or merge in the memory layout when there is one. Its timing
 view is typical only, and the block's constraints derate it by 10% instead of
-5%, so every path through a macro is an estimate. Power and drop assume 3 mW
-a macro.
+5%, so every path through a macro is an estimate. Power and drop take the
+3.0 mW a macro that its view gives on the workload at TT (2.86 mW internal,
+0.13 mW leakage).
 
 Hand-off views
 --------------

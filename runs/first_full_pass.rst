@@ -76,7 +76,9 @@ Router markers                              0
 
 The power and drop figures are estimates, because the macro's power is only
 its typical Liberty and the 3 mW budget. Timing through the macros rests on a
-typical-only view, derated by 10%.
+typical-only view, derated by 10%. The limits of this run added 3 mW a macro
+on top of the macro view's own 3.0 mW, so its power and drop count the macros
+twice.
 
 The own checks on this layout: the scan shift simulation passed through all 16
 chains of the final netlist; the four-state reset check failed on cmd_write

@@ -132,6 +132,10 @@ Hold at FF / SS, sign-off         +5.6 / +7.1    +1.7 / +5.2    +1.8 / +3.0
 Power on the workload at TT       100.1 mW       not run        99.4 mW
 ================================= ============== ============== ==============
 
+The power row counts the macros twice, as the limits of these runs did; the
+release layout's corrected figure is 69.4 mW (runs/release_1.0.rst, Power and
+drop corrected).
+
 Hold buffers of the final layout by endpoint group (all stages):
 
 ==================================== ========== ========== ==========

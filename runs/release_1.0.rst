@@ -47,7 +47,7 @@ The run took 34 minutes and ended::
 Its figures: setup +27.1 ps at SS in func (+6.49 ns in shift), hold +1.8 ps
 at FF and +3.0 ps at SS, port register skew 21.3 ps (bar 47.1 ps), clock skew
 38.3 ps, IR drop 0.92% on VDD and 0.81% on VSS, 99.4 mW on the workload at
-TT, 62,854 placed instances and 53,181 logic cells, die area 43,147 um2
+TT (power and drop under the earlier limits, corrected below), 62,854 placed instances and 53,181 logic cells, die area 43,147 um2
 (goal 43,148), no DRC marker, coverage 99.6% of lines and 99.5% of branches,
 mutants 30 of 30 and control 20 of 20, and 127 of 43,072 RTL compare points
 left to random cycles.
@@ -136,3 +136,20 @@ Not run
   netlist) was not run on the release layout; the synthesized netlist with
   the re-encoders kept whole was proved equal to the RTL, and the sign-off
   command's own equivalence and RTL checks ran on the release layout.
+
+Power and drop corrected
+------------------------
+
+The limits of this release added 3 mW to each macro on top of the macro's
+own view, which already gives 3.0 mW a macro on the workload at TT, so the
+power and drop figures above count the macros twice. With the corrected
+limits, ``signoff run signoff/dse.toml --only power,ir`` at commit aba3f34 on the release layout (DEF SHA-256 a5dfcfe1...) gave::
+
+    pass total: 69.36 mW on the run test=workload, mode func, corner TT
+    pass drop/VDD: 0.61671 % (at most 2), 4.32 mV
+    pass drop/VSS: 0.53386 % (at most 2), 3.74 mV
+
+Of the 69.4 mW, the macros take 29.9 mW, and the cells 39.5 mW (internal
+51.4 mW with the macros, switching 16.6 mW, leakage 1.4 mW; clock 7.6 mW,
+registers 18.3 mW). These are release 1.0's figures from now on
+(runs/baseline/power_ir_1.0.txt).

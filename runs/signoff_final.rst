@@ -80,6 +80,10 @@ What the notes of the run say was left out or estimated:
   rules that stock blocks also break were not judged.
 * Timing through the macros and the power and drop figures rest on the
   macro's typical-only Liberty and the 3 mW budget, so they are estimates.
+  The limits of that run added 3 mW a macro on top of the macro view's own
+  3.0 mW, so its power and drop count the macros twice (30 mW too much).
+  The corrected figures of the release layout are in runs/release_1.0.rst
+  (Power and drop corrected).
 * The RTL check proves all but 270 of 43,072 compare points, which rest on
   20,000 random cycles.
 

@@ -31,7 +31,7 @@ the testbench's FIGURE lines in the same run.
 | AXI4-Lite clock, divided and synchronous | 1882 ps | met in the same runs |
 | Port budgets: rr_ 330, wd_ 375, cmd_/snp_ 425, cfg_ 940 ps | slack >= 0 | met at SS, TT and FF |
 | Port register skew, clk at SS | 47.1 ps | 21.3 ps |
-| Static IR drop a rail, 3 mW a macro, bump footprints on M9 | 2% | 0.92% VDD, 0.81% VSS (estimate) |
+| Static IR drop a rail, 3 mW a macro, bump footprints on M9 | 2% | 0.62% VDD, 0.53% VSS (estimate, corrected run) |
 | SLVT share of instances | 25% | 6.9% (*own*) |
 | Utilization over the L | 52% at the floorplan | 51.6% at the floorplan, 54.7% routed (*own*) |
 | Outline: L, 2:1 bounding box, frozen at RTL freeze | die area <= 43,148 um2 | 293.76 x 146.88 um, 43,147 um2 |
@@ -45,7 +45,7 @@ the testbench's FIGURE lines in the same run.
 | Coverage, lines and branches | 90% | 99.6% and 99.5% |
 | Mutants caught | 85%, control 70% | 30 of 30, control 20 of 20 |
 | Router markers, DRC | 0 | 0 and 0 (macros are LEF outlines) |
-| Power on the workload at TT | | 99.4 mW (estimate) |
+| Power on the workload at TT | | 69.4 mW (estimate, corrected run) |
 
 ## Release 1.0
 
@@ -101,7 +101,7 @@ Open and known weaknesses:
 
 * The kit has no layout of `fakeram_256x64`, so DRC and LVS take the macros
   as their LEF outlines. Timing through the macros rests on a typical-only
-  view derated by 10%, and power and IR drop on its Liberty and the 3 mW
+  view derated by 10%, and power and IR drop on its Liberty view's 3.0 mW
   budget. These figures are estimates.
 * The sign-off RTL check proves all but 127 of 43,072 compare points,
   which rest on 20,000 random cycles: 20 re-encoder check bits and 107 decode
@@ -116,9 +116,10 @@ Open and known weaknesses:
   snoop paths (+18.5 ps against +24.5 ps by the flow), so it was not kept
   (runs/hold_repair.rst).
 * The timing views are stricter than the block on 44 ports at SS (by up to
-  12.6 ps) and 47 at FF (by up to 8.5 ps), configuration and snoop ports, where the layout tool that writes them adds
-  a delay for two inputs of one cell on one net, which the sign-off timer
-  does not (doc/integration.rst, Timing views against the block).
+  12.6 ps) and 47 at FF (by up to 8.5 ps), configuration and snoop ports,
+  where the layout tool that writes them adds a delay for two inputs of one
+  cell on one net, which the sign-off timer does not (doc/integration.rst,
+  Timing views against the block).
 * Mutant draws with seeds 2 and 3, beside the sign-off default, leave two
   survivors: a stage valid of decode lane 1 or 2 stuck at 1 (or reset to 1).
   Each stage valid feeds only the next valid and a clock-gate enable, and the
