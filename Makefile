@@ -10,6 +10,7 @@ include tools/tools.mk
 include mk/verif.mk
 -include mk/checks.mk
 -include mk/hold.mk
+-include mk/power.mk
 
 .PHONY: help
 help:
@@ -28,4 +29,6 @@ help:
 	@echo "make checks-bad       each project check on a bad input, which must fail"
 	@echo "make hold-groups        hold buffers of the final layout by endpoint group"
 	@echo "make hold-correlation   flow against sign-off hold slack (HOLD_SIGNOFF_DIR)"
+	@echo "make power-breakdown    power and area of the final layout by group (POWER_SIGNOFF_DIR)"
+	@echo "make test-power-bad     power breakdown on altered power files, which must fail"
 	@echo "make signoff          everything to GDS, the sign-off command and the project checks"
