@@ -104,6 +104,15 @@ set clock_layer_bottom M4
 set scan_chain_count 16
 set scan_chain_clocks {clk clk clk clk clk clk clk clk clk clk clk clk clk clk clk cfg_clk}
 set scan_enable_port scan_en
+
+# Spare cells
+# One cluster on each point of an 18 um grid over both arms of the L, about
+# 1% of the logic cells in all. Each holds the gates that a metal-only fix
+# most often needs and a scan flop, all in the main flavour.
+set spare_pitch 18.0
+set spare_halo 3.0
+set spare_mix {NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 2 AO22x1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1}
+set spare_tie_master TIELOx1_ASAP7_75t_L
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement

@@ -157,24 +157,33 @@ proc set_layout_parasitics {} {
 }
 
 # Count cells and area
-# Taps and fillers are left out of both counts.
+# Taps and fillers are left out of both counts, and spare cells are counted
+# apart.
 proc cell_summary {block} {
     set dbu [$block getDbUnitsPerMicron]
     set cells 0
     set area 0.0
     set slvt 0
+    set spares 0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}} {
             continue
         }
+        set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $cell_area}]
+            continue
+        }
         incr cells
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set area [expr {$area + $cell_area}]
         if {[string match *_SL [$master getName]]} {
             incr slvt
         }
     }
-    return [list $cells $area [expr {100.0 * $slvt / max($cells, 1)}]]
+    return [list $cells $area [expr {100.0 * $slvt / max($cells, 1)}] $spares $spare_area]
 }
 
 # Set the kit's via resistance
@@ -284,7 +293,7 @@ proc report_stage {stage out_dir block start_time {extra {}}} {
     set hold_fast [worst_slack -min -scene $corner_fast]
     set hold_fast_tns [total_negative_slack -min -scene $corner_fast]
     set hold_slow [worst_slack -min -scene $corner_slow]
-    lassign [cell_summary $block] cells area slvt
+    lassign [cell_summary $block] cells area slvt spares spare_area
     set minutes [expr {([clock seconds] - $start_time) / 60.0}]
 
     set lines [list \
@@ -297,7 +306,9 @@ proc report_stage {stage out_dir block start_time {extra {}}} {
         [format "hold_wns_slow_ps %.1f" $hold_slow] \
         [format "cells %d" $cells] \
         [format "cell_area_um2 %.1f" $area] \
-        [format "slvt_pct %.1f" $slvt]]
+        [format "slvt_pct %.1f" $slvt] \
+        [format "spare_cells %d" $spares] \
+        [format "spare_area_um2 %.1f" $spare_area]]
     foreach {name value} $extra {
         lappend lines "$name $value"
     }

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/config_layout.tcl
+source flow/scan.tcl
 
 set start_time [clock seconds]
 set placed [stage_input PLACE_DB $build_root/place/$design.odb]
@@ -173,6 +174,13 @@ for {set added 0} {$added < $clock_balance_limit} {incr added} {
 }
 puts [format "cts: cfg_clk delayed by %d buffers, mean arrival %.1f ps against %.1f ps for clk" \
     $added [mean_clock_arrival cfg_clk $corner_slow] $core_mean]
+
+# Stitch the chains along the tree
+restitch_scan_chains $block
+
+# Keep the spare flops now that they have a clock
+source flow/spares.tcl
+keep_spare_flops $block
 
 # Give the upper tree nets the double rule
 # Upper nets drive only tree buffers and clock gates. The nets at the

@@ -24,6 +24,10 @@ global_placement -density $place_density -timing_driven -routability_driven -pad
 # Stitch scan chains
 stitch_scan_chains $block
 
+# Place spare cells
+source flow/spares.tcl
+place_spare_cells $block $spare_pitch $spare_halo $spare_mix $spare_tie_master clk
+
 # Buffer ports and repair drive
 # Every port that switches gets a cell of its own, and the drive repair
 # follows the placed wire lengths.

@@ -113,7 +113,7 @@ proc clock_port_of {iterm} {
 proc scan_flops_by_clock {block} {
     set groups {}
     foreach inst [$block getInsts] {
-        if {![is_flop $inst]} {
+        if {![is_flop $inst] || [string match spare_* [$inst getName]]} {
             continue
         }
         if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -269,4 +269,210 @@ proc stitch_chain {block chain flops} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "scan: chain $chain holds [llength $flops] flops"
+}
+
+# Name a flop's clock branch
+# The branch is the first clock gate met on the way up the tree, or the
+# clock port where no gate lies between.
+proc clock_branch_of {iterm} {
+    set net [$iterm getNet]
+    set seen {}
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        if {[$net getName] in $seen} {
+            return ""
+        }
+        lappend seen [$net getName]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set source [$driver getInst]
+        if {[string match ICG* [[$source getMaster] getName]]} {
+            return [$source getName]
+        }
+        set input [$source findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Find the net that a chain starts on
+# The scan input may reach the first flop through port and repair buffers.
+proc chain_head_net {block chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "scan: chain $chain has no scan_in net"
+    }
+    set net [$port getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $net
+            }
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set net $next
+    }
+    error "scan: no scan input found behind scan_in\[$chain\]"
+}
+
+# Order the flops of one clock by branch
+# Flops of one gated branch run together, and within a branch the flops of
+# one leaf net, so that most links join flops of one leaf buffer. Branches,
+# leaves and flops each follow a snake by location.
+proc branch_order {flops band_height} {
+    set branches {}
+    foreach flop $flops {
+        set clock_pin [$flop findITerm CLK]
+        set branch [clock_branch_of $clock_pin]
+        if {$branch eq ""} {
+            error "scan: no clock branch found for [$flop getName]"
+        }
+        dict lappend branches $branch [list [[$clock_pin getNet] getName] $flop]
+    }
+    set branch_points {}
+    dict for {branch members} $branches {
+        set leaves {}
+        foreach member $members {
+            dict lappend leaves [lindex $member 0] [lindex $member 1]
+        }
+        set leaf_points {}
+        dict for {leaf leaf_flops} $leaves {
+            lappend leaf_points [centre_point $leaf_flops [snake_order $leaf_flops $band_height]]
+        }
+        set ordered {}
+        foreach point [snake_points $leaf_points $band_height] {
+            lappend ordered {*}[lindex $point 2]
+        }
+        lappend branch_points [centre_point $ordered $ordered]
+    }
+    set ordered {}
+    foreach point [snake_points $branch_points $band_height] {
+        lappend ordered {*}[lindex $point 2]
+    }
+    puts "scan: [llength $ordered] flops in [dict size $branches] clock branches"
+    return $ordered
+}
+
+proc centre_point {insts payload} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $insts]
+    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $payload]
+}
+
+proc snake_points {points band_height} {
+    set keyed {}
+    foreach point $points {
+        lassign $point x y
+        set band [expr {int($y / $band_height)}]
+        set key [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $key $point]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+# Stitch the chains again along the clock tree
+# Each chain keeps its scan ports, port buffers and output buffer. Links
+# that repair buffered are taken out with their buffers, and every flop's
+# scan input is joined again in branch order.
+proc restitch_scan_chains {block} {
+    global scan_chain_count scan_chain_clocks
+    set dbu [$block getDbUnitsPerMicron]
+    set heads {}
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        lappend heads [chain_head_net $block $chain]
+        if {[$block findInst scan_out_buffer_$chain] eq "NULL"} {
+            error "scan: chain $chain has no output buffer"
+        }
+    }
+    set groups [scan_flops_by_clock $block]
+    set old_nets {}
+    dict for {clock flops} $groups {
+        foreach flop $flops {
+            set si [$flop findITerm SI]
+            if {[$si getNet] ne "NULL"} {
+                dict set old_nets [[$si getNet] getName] 1
+            }
+            $si disconnect
+        }
+    }
+    set band [expr {round(10.0 * $dbu)}]
+    foreach clock [lsort -unique $scan_chain_clocks] {
+        set chains {}
+        for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+            if {[lindex $scan_chain_clocks $chain] eq $clock} {
+                lappend chains $chain
+            }
+        }
+        set ordered [branch_order [dict get $groups $clock] $band]
+        set total [llength $ordered]
+        set count [llength $chains]
+        for {set slot 0} {$slot < $count} {incr slot} {
+            set chain [lindex $chains $slot]
+            set first [expr {$slot * $total / $count}]
+            set last [expr {($slot + 1) * $total / $count - 1}]
+            set previous [lindex $heads $chain]
+            foreach flop [lrange $ordered $first $last] {
+                [$flop findITerm SI] connect $previous
+                set previous [[$flop findITerm QN] getNet]
+                if {$previous eq "NULL"} {
+                    error "scan: [$flop getName] has no QN net"
+                }
+            }
+            set buffer [$block findInst scan_out_buffer_$chain]
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect $previous
+            lassign [[lindex $ordered $last] getLocation] x y
+            $buffer setLocation $x $y
+            puts "scan: chain $chain holds [expr {$last - $first + 1}] flops in branch order"
+        }
+    }
+    set removed 0
+    foreach name [dict keys $old_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {!$loads && ![llength [$net getBTerms]]} {
+            remove_unloaded_net $net
+            incr removed
+        }
+    }
+    puts "scan: $removed unread scan links taken out with their buffers"
 }

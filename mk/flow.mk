@@ -18,7 +18,7 @@ PLACE_DIR := $(FLOW_DIR)/place
 
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) flow/config.tcl flow/setup.tcl flow/floorplan.tcl \
     flow/scan.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_INPUTS := $(FLOORPLAN_DIR)/dse.odb $(FLOW_SDC) flow/config.tcl flow/setup.tcl flow/scan.tcl flow/place.tcl
+PLACE_INPUTS := $(FLOORPLAN_DIR)/dse.odb $(FLOW_SDC) flow/config.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/place.tcl
 
 .PHONY: synth-fresh floorplan place ir power-sources check-power-sources picture check-floorplan test-floorplan-bad ci-flow flow-inputs-changed
 

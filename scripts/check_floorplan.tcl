@@ -405,8 +405,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 set off_chain 0
 set plain_flops 0
+set spare_flops 0
 foreach inst $cells {
     if {![is_flop $inst]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -421,7 +426,7 @@ report_check scan_chains [expr {$chains_found == $scan_chain_count && ![llength 
 report_check scan_clocks [expr {![llength [lsearch -all -glob $chain_faults "* on *"]]}] \
     "one clock per chain, chains 0 to [expr {$scan_chain_count - 1}] on [lsort -unique $scan_chain_clocks]"
 report_check scan_flops [expr {!$off_chain && !$plain_flops && [dict size $on_chain] > 0}] \
-    "[dict size $on_chain] flops on chains, $off_chain off chain, $plain_flops without scan"
+    "[dict size $on_chain] flops on chains, $off_chain off chain, $plain_flops without scan, $spare_flops spare flops apart"
 
 # Check routing layers
 # Signals may use M1 to M7 only, and M8 and M9 carry the supplies.
