@@ -203,10 +203,11 @@ Hand-off views
 ``make views`` writes the views from the final database into
 ``build/dse/views``. ``make check-views`` reads each one back with the open
 tools and fails on a missing or empty view or on any of the faults below, and
-``make test-views-bad`` shows it failing on eight bad views (a pin dropped
+``make test-views-bad`` shows it failing on ten bad views (a pin dropped
 from the LEF, its supply pins moved to M8, its obstructions left out, the
 notch closed on M7, the slow Liberty cut in half, the setup arcs of rr_valid
-removed, and the GDS and the SPEF cut in half).
+removed, the GDS and the SPEF cut in half, and the shift constraints with
+scan_en held on its port or with cfg_clk made a virtual clock).
 
 ``dse.gds``
     The final stage's merge of the routed layout with the kit's cell layouts.
@@ -264,8 +265,39 @@ removed, and the GDS and the SPEF cut in half).
 ``dse_func.sdc``, ``dse_shift.sdc``
     Each mode's constraints as read after the parasitics, written out in
     full. The port delays name a register clock pin of this netlist as their
-    reference, so they serve only with it. The check reads them without a
-    message and finds no unconstrained endpoint.
+    reference, so they serve only with it. The check reads the functional
+    constraints at SS, TT and FF and the shift constraints at SS, each with
+    the netlist and the SPEF, and fails on a message, an unconstrained
+    endpoint or an unclocked register.
+
+    The shift view differs from the block's shift constraints in one point,
+    which a comment above its case analysis gives. The constraints hold
+    scan_en at 1 on its port. OpenSTA then passes no rising clock edge
+    through the kit's ICG cells, because the condition of the cell's
+    falling-only clock arc is true whenever SE is 1, and that turns off its
+    default arc. The registers behind the 344 clock gates keep their clock
+    but are never timed. The view therefore holds SE of the 13,851 scan flops
+    at 1, and leaves SE of the clock gates free, so that the timer passes the
+    clock through each gate, as the gate does in shift. If your chip holds
+    its scan enable by case analysis ahead of the block, hold the block's
+    flop pins in the same way. The figures below are in ps at SS, from
+    ``make views`` and ``make check-views`` on the release 1.0 layout (commit
+    7a1d95c) with the view writer of this change, beside the
+    release run's shift view (scan_en held on the port) and the sign-off
+    run's shift mode.
+
+    ======================== ============= ======== ======
+    Shift constraints        Unconstrained Setup    Hold
+    ======================== ============= ======== ======
+    Held on the port         19,642        6512.6   18.9
+    Held on the flop pins    0             6414.6   4.3
+    Sign-off                 0             6488.4   3.0
+    ======================== ============= ======== ======
+
+    The view also times scan_en to SE of each clock gate, which sign-off
+    holds constant. Its 3 ns input budget sets the worst setup path, to
+    ``u_datapath.u_line_buffer.u_gate_output``. Hold reads 1.3 ps better than
+    sign-off, as in functional mode.
 
 Timing views against the block
 ------------------------------

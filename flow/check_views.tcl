@@ -273,20 +273,18 @@ proc check_netlist {corner mode} {
         return
     }
 
-    # Check that every endpoint is constrained
-    # In shift mode scan_en holds the clock gates' test enable high, and the
-    # timer then passes no clock edge through them, so the registers behind
-    # them read as unclocked. The sign-off times them, so shift mode is held
-    # only to reading its constraints cleanly, and the count is printed.
+    # Check that every endpoint is constrained and every register clocked
+    # Each finding of check_setup comes as a line "Warning: There are N ...".
+    # A register behind a clock gate that passes no rising edge keeps its
+    # clock, so it shows only as unconstrained endpoints.
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
     set report [utl::teeStringEnd]
-    set unconstrained 0
-    regexp {There are (\d+) unconstrained endpoints} $report -> unconstrained
-    if {$mode ne "func"} {
-        puts "check_views: figure sdc_$mode $unconstrained endpoints unconstrained behind clock gates, not judged"
-    } elseif {[regexp {[Uu]nconstrained|[Nn]o clock|loop} $report]} {
-        fail sdc_$mode "the constraints leave endpoints unconstrained or unclocked ($unconstrained unconstrained)"
+    set findings [regexp -all -inline -line {^Warning: There (?:is|are) \d+ .*$} $report]
+    if {[llength $findings]} {
+        fail sdc_$mode "[join [lmap finding $findings { string range $finding 9 end }] { }]"
+    } else {
+        puts "check_views: figure sdc_$mode every endpoint constrained, every register clocked"
     }
     set setup [worst_slack -max]
     set hold [worst_slack -min]

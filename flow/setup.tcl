@@ -147,7 +147,7 @@ proc check_constraints {stage} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
     set report [utl::teeStringEnd]
-    if {[regexp {[Uu]nconstrained|[Nn]o clock|loop} $report]} {
+    if {[regexp {[Uu]nconstrained|[Uu]nclocked|[Nn]o clock|loop} $report]} {
         error "$stage: constraint check failed"
     }
     puts "$stage: every endpoint constrained and clocked"

@@ -42,6 +42,30 @@ if {$view_corner ne ""} {
     puts "views: [expr {[llength $lines] - [llength $kept]}] driver lines left out of $session_constraints"
 }
 
+# Take the port hold of scan_en out of the shift constraints
+# OpenSTA passes no rising edge through the kit's ICG cells while their test
+# enable SE is held at 1, because the condition of their falling-only clock
+# arc is then true and turns off the default arc. A chip that read the shift
+# view with the kit's libraries would find every register behind a clock
+# gate untimed. The view therefore holds the registers' scan enable pins and
+# leaves SE of the clock gates free, so the timer passes the clock through
+# each gate, as the gate does in shift.
+if {$view_corner eq "" && $view_mode eq "shift"} {
+    set port_hold {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$}
+    set source [open $constraints]
+    set lines [split [read $source] \n]
+    close $source
+    set kept [lsearch -all -inline -not -regexp $lines $port_hold]
+    if {[llength $lines] - [llength $kept] != 1} {
+        error "views: $constraints must hold scan_en at 1 on its port in exactly one line"
+    }
+    set session_constraints $work_dir/[file rootname [file tail $constraints]]_views.sdc
+    set target [open $session_constraints w]
+    puts $target [join $kept \n]
+    close $target
+    puts "views: port hold of scan_en left out of $session_constraints"
+}
+
 # Read the final design at one corner
 # Each corner has a session of its own. With several corners loaded, a
 # view would take the slow clock-to-output at every corner.
@@ -52,6 +76,43 @@ if {$view_corner ne ""} {
 }
 read_db $final_db
 set ::clock_tree_built 1
+
+# Hold scan_en at the registers
+# The value that scan_en gives each load is read with the port held, and the
+# walk follows the buffers of the scan enable tree. The constant is set
+# ahead of the constraints, so the port delays count from the mean arrival
+# of every register, gated or not.
+if {$view_corner eq "" && $view_mode eq "shift"} {
+    set scan_enable [get_ports scan_en]
+    set_case_analysis 1 $scan_enable
+    set held {}
+    set gates {}
+    set nets [list [get_nets scan_en]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [[$pin instance] liberty_cell]
+            if {[$cell is_buffer] || [$cell is_inverter]} {
+                lappend nets [get_nets -of_objects [get_pins -of_objects [$pin instance] -filter "direction == output"]]
+            } elseif {[string match ICG* [get_name $cell]]} {
+                lappend gates $pin
+            } else {
+                dict lappend held [sta::pin_sim_logic_value $pin] $pin
+            }
+        }
+    }
+    unset_case_analysis $scan_enable
+    if {![dict size $held]} {
+        error "views: scan_en reaches no load other than clock gates"
+    }
+    dict for {value pins} $held {
+        if {$value ni {0 1}} {
+            error "views: scan_en leaves [llength $pins] loads unknown, first [get_full_name [lindex $pins 0]]"
+        }
+        set_case_analysis $value $pins
+        puts "views: scan_en held at $value on [llength $pins] loads"
+    }
+}
 read_constraints $session_constraints
 set_layout_parasitics
 
@@ -90,6 +151,34 @@ if {$view_corner eq ""} {
     file delete $mode_constraints
     write_sdc $mode_constraints
     puts "views: wrote $mode_constraints"
+}
+
+# Explain the pin holds in the shift view
+# write_sdc keeps no comment, so the reason goes in above the first hold.
+if {$view_corner eq "" && $view_mode eq "shift"} {
+    set held_gates [llength [lmap pin $gates { expr {[sta::pin_sim_logic_value $pin] in {0 1} ? $pin : [continue]} }]]
+    if {$held_gates} {
+        error "views: $held_gates clock gate test enables are held in shift mode"
+    }
+    puts "views: [llength $gates] clock gate test enables left free"
+    set source [open $mode_constraints]
+    set lines [split [read $source] \n]
+    close $source
+    set first [lsearch -regexp $lines {^set_case_analysis\s}]
+    if {$first < 0} {
+        error "views: no case analysis in $mode_constraints"
+    }
+    set reason {
+        "# Hold scan shift at the scan enable pins"
+        "# The block's shift constraints hold the scan_en port at 1. Here the"
+        "# scan enable pins of the registers are held instead, and the test"
+        "# enables (SE) of the ICG clock gates are left free. OpenSTA passes no"
+        "# rising clock edge through an ICG cell whose SE is held at 1, which"
+        "# would leave every register behind a clock gate untimed."
+    }
+    set target [open $mode_constraints w]
+    puts -nonewline $target [join [linsert $lines $first {*}$reason] \n]
+    close $target
 }
 
 # Split a rectilinear outline into rectangles
