@@ -32,17 +32,18 @@ SYNTH_NETLIST := $(SYNTH_DIR)/dse.v
 # Set equivalence inputs
 EQ_DIR ?= build/dse/eqcheck
 EQ_NETLIST ?= build/dse/place/dse.v
+EQ_FINAL_NETLIST ?= build/dse/final/dse.v
 EQ_BUDGET_S ?= 3600
 EQ_THREADS ?= 4
 
-.PHONY: synth eqcheck eqcheck-synth equivalence equivalence-synth
+.PHONY: synth eqcheck eqcheck-synth eqcheck-final equivalence equivalence-synth equivalence-final
 
 # Synthesize dse
 synth: $(SYNTH_NETLIST)
 
 # Stop a recipe when the tool in a pipe fails
-$(SYNTH_NETLIST) eqcheck eqcheck-synth: SHELL := /bin/bash
-$(SYNTH_NETLIST) eqcheck eqcheck-synth: .SHELLFLAGS := -o pipefail -ec
+$(SYNTH_NETLIST) eqcheck eqcheck-synth eqcheck-final: SHELL := /bin/bash
+$(SYNTH_NETLIST) eqcheck eqcheck-synth eqcheck-final: .SHELLFLAGS := -o pipefail -ec
 
 $(SYNTH_NETLIST): tools/synth.tcl constraints/dse_func.sdc $(SYNTH_RTL) $(PLATFORM_READY)
 	@test -n "$(FLOW_HOME)" || { echo "synth: FLOW_HOME is not set"; exit 1; }
@@ -66,6 +67,14 @@ eqcheck-synth: $(SYNTH_NETLIST)
 	EQ_DIR=$(EQ_DIR)-synth PLATFORM_DIR=$(ASAP7_DIR) EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(EQ_THREADS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL="$(SYNTH_RTL)" \
 	    GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/eqcheck/run.sh $(SYNTH_NETLIST) 2>&1 | tee $(EQ_DIR)-synth.log
 
+# Prove the final netlist equal to the RTL
+# The netlist is taken as the layout left it, so no rule rebuilds it here.
+eqcheck-final:
+	mkdir -p $(dir $(EQ_DIR))
+	EQ_DIR=$(EQ_DIR)-final PLATFORM_DIR=$(ASAP7_DIR) EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(EQ_THREADS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL="$(SYNTH_RTL)" \
+	    GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/eqcheck/run.sh $(EQ_FINAL_NETLIST) 2>&1 | tee $(EQ_DIR)-final.log
+
 # Name the equivalence targets for other make files
 equivalence: eqcheck
 equivalence-synth: eqcheck-synth
+equivalence-final: eqcheck-final

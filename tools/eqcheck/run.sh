@@ -56,8 +56,11 @@ if grep -E "^(x|z|undriven|full_case|parallel_case|latch|stop)\b" "$work/in/ref.
     echo "eqcheck: the reference holds the open values listed above"
 fi
 
-# Copy netlist without scan outputs
-python3 "$here/drop_port.py" "$netlist" "$work/in/net.v" dse scan_out
+# Copy netlist without scan outputs and physical cells
+# Fill and tap cells have no function and no Liberty view. The job stops at
+# any cell that it would have to drop, so they are removed here by name.
+python3 "$here/copy_netlist.py" "$netlist" "$work/in/net.v" --top dse --drop-port scan_out \
+    --drop-cells 'FILLER*_ASAP7_75t_*' --drop-cells 'TAPCELL*_ASAP7_75t_*' --drop-cells 'DECAP*_ASAP7_75t_*'
 
 # Copy synthesis stages as hints
 cp -r "$SYNTH_DIR/stages" "$work/in/stages"
@@ -75,6 +78,12 @@ case $status in
     0) echo "eqcheck: PASS, $netlist equals the RTL" ;;
     1) echo "eqcheck: FAIL, $netlist differs from the RTL (see $work/report.json)" ;;
     2) echo "eqcheck: FAIL, no answer within the budget" ;;
+    3|4) echo "eqcheck: FAIL, an input was refused (exit $status, see $work/report.json)" ;;
     *) echo "eqcheck: FAIL, the checker could not run (exit $status)" ;;
 esac
+
+# Report the points compared
+if [ -s "$work/report.json" ]; then
+    python3 "$here/points.py" "$work/report.json"
+fi
 exit $status
