@@ -20,6 +20,7 @@ help:
 	@echo "make synth            synthesis of dse"
 	@echo "make ci-flow          synthesis, floorplan, placement and the floorplan check"
 	@echo "make equivalence      equivalence of the placed netlist with the RTL"
+	@echo "make equivalence-final  equivalence of the final netlist with the RTL"
 	@echo "make early            early sign-off of the placed DEF"
 	@echo "make ir               static drop on the placed grid"
 	@echo "make layout           clock tree, routing, ECO, final database and GDS"

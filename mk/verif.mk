@@ -19,7 +19,7 @@ SIGNOFF_OUT ?= build/signoff/dse
 # Flags for the sign-off command, for example --release --record
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := ci-flow layout views check-power-sources picture-final
-SIGNOFF_CHECKS := scan-shift xcheck check-floorplan-final check-views
+SIGNOFF_CHECKS := scan-shift xcheck check-floorplan-final check-views equivalence-final
 
 .PHONY: signoff
 signoff:
