@@ -5,9 +5,9 @@ The final netlist of release 1.0 (``build/dse/final/dse.v`` of the clean
 build of commit d970bc9, SHA-256 6a95eb8ab087...) was proved equal to the RTL
 in functional mode by the equivalence tool. The netlist holds 474,029 fill
 and tap cells, one tie cell, the clock tree buffers, the hold buffers of the
-routed ECO, 13,526 scan flops on 16 stitched chains, ``scan_en``,
-``scan_in`` and ``scan_out``. The RTL is that of the release, unchanged up to commit d8d9fc3,
-on which the runs below were made.
+routed ECO, 13,851 scan flops on 16 stitched chains, ``scan_en``,
+``scan_in`` and ``scan_out``. The RTL is that of the release, unchanged up
+to commit d8d9fc3, on which the runs below were made.
 
 Until now the equivalence tool proved only the placed netlist
 (``make equivalence``), and the sign-off command's own RTL check of the final
