@@ -49,6 +49,13 @@ set_design_rules -same_polarity
 # Name the resets
 set_reset_inputs {rst_n cfg_rst_n}
 
+# Gate register enables
+# The release 1.0 power record found 3,641 flops outside every gate drawing
+# 4.8 mW, 2,048 of them in the line buffer's address queue, of which one entry
+# loads a beat. The gates added here come with their test enable tied low,
+# and the floorplan stage joins it to scan_en.
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
 # Read RTL
 puts "synth: reading [llength $env(SYNTH_RTL)] RTL files"
 read_rtl -top dse {*}$env(SYNTH_RTL)
@@ -92,6 +99,7 @@ set slvt 0
 set lvt 0
 set macros 0
 set flops 0
+set clock_gates 0
 set area 0.0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
@@ -107,6 +115,9 @@ foreach cell [get_cells *] {
     if {[string match DFF* $master]} {
         incr flops
     }
+    if {[string match ICG* $master]} {
+        incr clock_gates
+    }
 }
 set share [expr {$total > 0 ? 100.0 * $slvt / $total : 0.0}]
 set summary [open $out_dir/summary.txt w]
@@ -114,6 +125,7 @@ puts $summary "cells $total"
 puts $summary "area_um2 [format %.1f $area]"
 puts $summary "flops $flops"
 puts $summary "macros $macros"
+puts $summary "clock_gates $clock_gates"
 puts $summary "lvt $lvt"
 puts $summary "slvt $slvt"
 puts $summary "slvt_pct [format %.1f $share]"
@@ -121,6 +133,6 @@ puts $summary "unrepaired_wns_ps [format %.1f [worst_slack -max]]"
 close $summary
 
 # Print summary
-puts "synth: $total cells, [format %.1f $area] um2, $flops flops, $macros macros"
+puts "synth: $total cells, [format %.1f $area] um2, $flops flops, $clock_gates clock gates, $macros macros"
 puts "synth: LVT $lvt, SLVT $slvt ([format %.1f $share]% of instances)"
 puts "synth: worst setup slack [format %.1f [worst_slack -max]] ps, by fan-out wires before repair"
