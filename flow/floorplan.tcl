@@ -206,6 +206,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # Swap flops for scan flops
 swap_scan_flops $block
+join_gate_test_enables $block
 
 # Place pins
 source flow/pins.tcl

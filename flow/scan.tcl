@@ -72,6 +72,41 @@ proc swap_scan_flops {block} {
     puts "scan: swapped $swapped flops for scan flops"
 }
 
+# Join the clock gates' test enables to scan_en
+# Gates that synthesis adds for register enables come with their test enable
+# tied low. Tied low, the registers behind them would get no clock in shift.
+proc join_gate_test_enables {block} {
+    global scan_enable_port
+    set enable [$block findNet $scan_enable_port]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set test [$inst findITerm SE]
+        set net [$test getNet]
+        if {$net ne "NULL" && [$net getName] eq [$enable getName]} {
+            continue
+        }
+        if {$net ne "NULL"} {
+            set drivers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend drivers [[[$iterm getInst] getMaster] getName]
+                }
+            }
+            if {[llength [$net getBTerms]] || [llength $drivers] != 1 || ![string match TIELO* [lindex $drivers 0]]} {
+                error "scan: [$inst getName] takes its test enable from [$net getName], neither scan_en nor a tie"
+            }
+            $test disconnect
+            remove_unloaded_net $net
+        }
+        $test connect $enable
+        incr joined
+    }
+    puts "scan: $joined clock gate test enables joined to $scan_enable_port"
+}
+
 # Trace a clock pin to its port
 # Buffers, inverters and clock gates are followed through their clock input.
 proc clock_port_of {iterm} {
