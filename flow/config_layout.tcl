@@ -37,6 +37,20 @@ set macro_clock_pin clk
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead_levels 3
 
+# Early read-return branch
+# Input hold at the read-return registers runs from the early clock edge at
+# the port reference register to the late edge at the capturing register.
+# The two are 35 ps apart at SS and 19 ps at FF for registers at the mean
+# arrival, more than the port buffer and its wire leave after the hold time
+# and uncertainty. The gate of these registers therefore takes its clock where
+# they lead the mean by 45 ps at SS on the estimated tree, and the routed tree
+# gives back about 10 ps of that. Port registers must stay within 47 ps of
+# the mean at sign-off.
+set early_branch_ports {rr_valid rr_tag[*] rr_data[*]}
+set early_branch_lead 45
+set early_branch_buffer BUFx4f_ASAP7_75t_L
+set early_branch_reach 150
+
 # Delay of the configuration tree
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_balance_step 15.0

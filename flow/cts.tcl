@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/config_layout.tcl
 source flow/scan.tcl
+source flow/clock_branches.tcl
 
 set start_time [clock seconds]
 set placed [stage_input PLACE_DB $build_root/place/$design.odb]
@@ -174,6 +175,11 @@ for {set added 0} {$added < $clock_balance_limit} {incr added} {
 }
 puts [format "cts: cfg_clk delayed by %d buffers, mean arrival %.1f ps against %.1f ps for clk" \
     $added [mean_clock_arrival cfg_clk $corner_slow] $core_mean]
+
+# Clock the read-return registers early
+foreach gate [port_clock_gates $block $early_branch_ports] {
+    advance_clock_gate $block $gate clk $early_branch_lead $early_branch_buffer $early_branch_reach
+}
 
 # Stitch the chains along the tree
 restitch_scan_chains $block

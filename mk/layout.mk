@@ -19,7 +19,7 @@ VIEWS_DIR := $(FLOW_DIR)/views
 LAYOUT_NOTES := $(FLOW_DIR)/route_notes.txt
 
 LAYOUT_SETTINGS := flow/config.tcl flow/setup.tcl flow/config_layout.tcl flow/extract.tcl tools/layout_options.tcl
-CTS_INPUTS := $(PLACED_DB) $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/cts.tcl flow/scan.tcl flow/spares.tcl
+CTS_INPUTS := $(PLACED_DB) $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/cts.tcl flow/scan.tcl flow/spares.tcl flow/clock_branches.tcl
 ROUTE_INPUTS := $(CTS_DIR)/dse.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/route.tcl
 ECO_INPUTS := $(ROUTE_DIR)/dse.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/eco.tcl
 FINAL_INPUTS := $(ECO_DIR)/dse.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/final.tcl flow/merge_gds.py
