@@ -179,7 +179,11 @@ The block holds 16 scan chains with one shared scan_en. Chains 0 to 14 hold
 the clk registers (914 or 915 flops each) and chain 15 the cfg_clk registers
 (129 flops). Every scan flop has only an inverting output, so a chain
 inverts its data once for each flop, and the chains of odd length (all but
-chains 0, 5 and 10) give out the complement of what went in. In shift mode
+chains 0, 5 and 10) give out the complement of what went in. Each chain
+is ordered along the clock tree once it is built: the flops behind one clock
+gate follow each other, and within a gate's branch the flops of one leaf
+buffer, so that few links join flops whose clocks differ and the shift paths
+need few hold buffers. In shift mode
 both clocks run at 100 MHz with scan_en high, and the clock gates pass the
 clock. Drive scan_en low in functional mode. The chain lengths are from
 ``make scan-shift`` on the final netlist, which shifted a pattern through

@@ -21,12 +21,13 @@ set slvt_share_max 0.25
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # Outline
+# The outline is frozen with the RTL at 293.76 x 146.88 um, sized then for
+# 52% utilization. A smaller netlist keeps it and fills less of the L.
+set outline_height 146.88
 set utilization 0.52
-set utilization_tolerance 0.005
 set utilization_growth 0.04
 set outline_aspect 2.0
 set core_margin 1.08
-set outline_grid 0.54
 
 # Macro rows
 set macro_orientations {R0 MY}

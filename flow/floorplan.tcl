@@ -83,18 +83,17 @@ set needed_area [expr {($cell_area + $macro_area) / $utilization}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, L needs %.0f um2 at %.0f%%" \
     $cell_area $macro_area $needed_area [expr {100 * $utilization}]]
 
-# Size the L
-# The core is the L inset by the margin, and the height moves on a grid that
-# keeps the notch on a row boundary.
+# Check that the frozen L holds the netlist
+# The core is the L inset by the margin.
 proc core_l_area {height} {
     global outline_aspect core_margin
     set width [expr {$outline_aspect * $height}]
     set inner [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)}]
     return [expr {$inner - $width * $height / 4.0}]
 }
-set height $outline_grid
-while {[core_l_area $height] < $needed_area} {
-    set height [expr {$height + $outline_grid}]
+set height $outline_height
+if {[core_l_area $height] < $needed_area} {
+    error [format "floorplan: the frozen L of %.0f um2 is smaller than the %.0f um2 needed" [core_l_area $height] $needed_area]
 }
 set width [expr {$outline_aspect * $height}]
 set half_width [expr {$width / 2.0}]

@@ -51,7 +51,8 @@ set height [expr {[$die_box yMax] / $dbu}]
 set half_width [expr {$width / 2.0}]
 set half_height [expr {$height / 2.0}]
 set expected_outline [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height]
-set outline_ok [expr {[llength $die_points] == [llength $expected_outline] && abs($width - $outline_aspect * $height) < 0.01}]
+set outline_ok [expr {[llength $die_points] == [llength $expected_outline] && abs($width - $outline_aspect * $height) < 0.01 \
+    && abs($height - $outline_height) < 0.001}]
 foreach {x y} $expected_outline {
     set matched 0
     foreach {die_x die_y} $die_points {
@@ -81,12 +82,13 @@ foreach inst [$block getInsts] {
         lappend cells $inst
     }
 }
+# The outline is frozen, so a netlist smaller than at the freeze may fill less
+# of it, but never more than the growth allows.
 set used [expr {($cell_area + $macro_area) / $core_area}]
-set floor [expr {$utilization - $utilization_tolerance}]
 set ceiling [expr {$utilization + $utilization_growth}]
-report_check utilization [expr {$used >= $floor && $used <= $ceiling}] \
-    [format "%.1f%% over %.0f um2 of core L (%.1f%% to %.1f%% allowed)" \
-    [expr {100 * $used}] $core_area [expr {100 * $floor}] [expr {100 * $ceiling}]]
+report_check utilization [expr {$used <= $ceiling}] \
+    [format "%.1f%% over %.0f um2 of core L (at most %.1f%%)" \
+    [expr {100 * $used}] $core_area [expr {100 * $ceiling}]]
 
 # Check macro masters and orientation
 set wrong_master [lmap inst $macros { if {[[$inst getMaster] getName] in $macro_masters} continue; $inst getName }]

@@ -98,6 +98,9 @@ run_case pin_wrong_side "^check: FAIL pin_sides:" check_layout "$copy" ""
 # Allow signals on the mesh layers
 run_case signals_on_m8 "^check: FAIL routing_layers:" check_layout "$layout" "$here/signals_on_m8.tcl"
 
+# Hold the layout to another outline
+run_case outline_moved "^check: FAIL outline:" check_layout "$layout" "$here/outline_moved.tcl"
+
 # Hold the layout to a smaller utilization target
 run_case utilization_target "^check: FAIL utilization:" check_layout "$layout" "$here/utilization_target.tcl"
 

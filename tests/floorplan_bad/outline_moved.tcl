@@ -1,0 +1,2 @@
+# Outline one grid step lower than the frozen one
+set outline_height 146.34
