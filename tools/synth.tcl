@@ -53,8 +53,11 @@ set_reset_inputs {rst_n cfg_rst_n}
 # The release 1.0 power record found 3,641 flops outside every gate drawing
 # 4.8 mW, 2,048 of them in the line buffer's address queue, of which one entry
 # loads a beat. The gates added here come with their test enable tied low,
-# and the floorplan stage joins it to scan_en.
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# and the floorplan stage joins it to scan_en. Enables of fewer than eight
+# bits keep their multiplexers: with gates on them, the first layout clocked
+# small control branches 54 ps ahead of the port reference and lost 23 ps of
+# setup on the snoop paths.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 
 # Read RTL
 puts "synth: reading [llength $env(SYNTH_RTL)] RTL files"
