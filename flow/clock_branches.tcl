@@ -132,8 +132,8 @@ proc remove_unloaded_tree_buffers {net} {
 # ahead of its mean. A new buffer beside the gate is tried on every ungated
 # tree net within reach um that arrives before the gate's clock pin needs it,
 # and stays on the one that brings the registers nearest their wanted
-# arrival. The gate keeps its old net where no net comes nearer.
-proc advance_clock_gate {block gate clock lead buffer_master reach} {
+# arrival, but never more than limit ps ahead of the mean. The gate keeps its old net where no net comes nearer.
+proc advance_clock_gate {block gate clock lead limit buffer_master reach} {
     global corner_slow layout_corners
     set dbu [$block getDbUnitsPerMicron]
     set clock_pin [$gate findITerm CLK]
@@ -202,7 +202,7 @@ proc advance_clock_gate {block gate clock lead buffer_master reach} {
         set gap [expr {abs($offset + $lead)}]
         puts [format "branches: %s from %s would be %+.1f ps from the mean at %s" [$gate getName] [$net getName] \
             $offset $corner_slow]
-        if {$gap < $best_gap} {
+        if {$gap < $best_gap && $offset >= -$limit} {
             set best $net
             set best_gap $gap
         }

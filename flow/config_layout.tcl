@@ -45,9 +45,10 @@ set macro_clock_lead_levels 3
 # and uncertainty. The gate of these registers therefore takes its clock where
 # they lead the mean by 45 ps at SS on the estimated tree, and the routed tree
 # gives back about 10 ps of that. Port registers must stay within 47 ps of
-# the mean at sign-off.
+# the mean at sign-off, so no tap more than 45 ps ahead is taken.
 set early_branch_ports {rr_valid rr_tag[*] rr_data[*]}
 set early_branch_lead 45
+set early_branch_limit 45
 set early_branch_buffer BUFx4f_ASAP7_75t_L
 set early_branch_reach 150
 

@@ -178,7 +178,7 @@ puts [format "cts: cfg_clk delayed by %d buffers, mean arrival %.1f ps against %
 
 # Clock the read-return registers early
 foreach gate [port_clock_gates $block $early_branch_ports] {
-    advance_clock_gate $block $gate clk $early_branch_lead $early_branch_buffer $early_branch_reach
+    advance_clock_gate $block $gate clk $early_branch_lead $early_branch_limit $early_branch_buffer $early_branch_reach
 }
 
 # Stitch the chains along the tree
