@@ -2,6 +2,12 @@
 
 # Read the mean rising arrival of some pins
 proc mean_pin_arrival {pins clock corner} {
+    set times [pin_arrivals $pins $clock $corner]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Read the rising arrival of each pin
+proc pin_arrivals {pins clock corner} {
     set times {}
     foreach pin $pins {
         with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
@@ -12,7 +18,7 @@ proc mean_pin_arrival {pins clock corner} {
     if {![llength $times]} {
         error "branches: no arrival of $clock found on [llength $pins] pins at $corner"
     }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return $times
 }
 
 # Collect the register clock pins under a clock gate
@@ -131,9 +137,10 @@ proc remove_unloaded_tree_buffers {net} {
 # The gate's registers should reach the clock at the slow corner lead ps
 # ahead of its mean. A new buffer beside the gate is tried on every ungated
 # tree net within reach um that arrives before the gate's clock pin needs it,
-# and stays on the one that brings the registers nearest their wanted
-# arrival, but never more than limit ps ahead of the mean. The gate keeps its old net where no net comes nearer.
-proc advance_clock_gate {block gate clock lead limit buffer_master reach} {
+# in each of the buffer sizes given, and the gate stays on the net and size
+# that bring the registers nearest their wanted arrival with none of them
+# more than limit ps ahead of the mean. The gate keeps its old net where no net comes nearer.
+proc advance_clock_gate {block gate clock lead limit buffer_masters reach} {
     global corner_slow layout_corners
     set dbu [$block getDbUnitsPerMicron]
     set clock_pin [$gate findITerm CLK]
@@ -183,7 +190,7 @@ proc advance_clock_gate {block gate clock lead limit buffer_master reach} {
 
     # Put a buffer of its own before the gate
     set name [string map {\\ "" [ _ ] _ . _} [$gate getName]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] clkbuf_${name}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $buffer_masters 0]] clkbuf_${name}]
     set buffer_net [odb::dbNet_create $block clknet_${name}]
     $buffer_net setSigType CLOCK
     [$buffer findITerm Y] connect $buffer_net
@@ -191,20 +198,27 @@ proc advance_clock_gate {block gate clock lead limit buffer_master reach} {
     $buffer setLocation [expr {round($gate_x)}] [expr {round($gate_y)}]
     $buffer setPlacementStatus PLACED
 
-    # Try the buffer on each net
+    # Try the buffer on each net in each size
     set best ""
+    set best_master ""
     set best_gap [expr {abs($miss)}]
     foreach net $candidates {
         [$buffer findITerm A] connect $net
-        estimate_parasitics -placement
-        lassign [register_arrivals $clock $corner_slow] least mean largest
-        set offset [expr {[mean_pin_arrival $registers $clock $corner_slow] - $mean}]
-        set gap [expr {abs($offset + $lead)}]
-        puts [format "branches: %s from %s would be %+.1f ps from the mean at %s" [$gate getName] [$net getName] \
-            $offset $corner_slow]
-        if {$gap < $best_gap && $offset >= -$limit} {
-            set best $net
-            set best_gap $gap
+        foreach master_name $buffer_masters {
+            $buffer swapMaster [[ord::get_db] findMaster $master_name]
+            estimate_parasitics -placement
+            lassign [register_arrivals $clock $corner_slow] least mean largest
+            set times [pin_arrivals $registers $clock $corner_slow]
+            set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+            set earliest [expr {[tcl::mathfunc::min {*}$times] - $mean}]
+            set gap [expr {abs($offset + $lead)}]
+            puts [format "branches: %s from %s through %s would be %+.1f ps from the mean at %s, earliest %+.1f ps" \
+                [$gate getName] [$net getName] $master_name $offset $corner_slow $earliest]
+            if {$gap < $best_gap && $earliest >= -$limit} {
+                set best $net
+                set best_master $master_name
+                set best_gap $gap
+            }
         }
         [$buffer findITerm A] disconnect
     }
@@ -224,7 +238,8 @@ proc advance_clock_gate {block gate clock lead limit buffer_master reach} {
         return
     }
 
-    # Keep the best net and measure again
+    # Keep the best net and size and measure again
+    $buffer swapMaster [[ord::get_db] findMaster $best_master]
     [$buffer findITerm A] connect $best
     if {$old_input ne ""} {
         puts "branches: removed [$old_driver getName], left without loads"

@@ -45,11 +45,14 @@ set macro_clock_lead_levels 3
 # and uncertainty. The gate of these registers therefore takes its clock where
 # they lead the mean by 45 ps at SS on the estimated tree, and the routed tree
 # gives back about 10 ps of that. Port registers must stay within 47 ps of
-# the mean at sign-off, so no tap more than 45 ps ahead is taken.
+# the mean at sign-off. With a branch 43 ps ahead on the estimated tree, the
+# earliest register read 49.8 ps ahead on the estimate and 47.7 ps at
+# sign-off, so no register may be more than 42 ps ahead on the estimate, and
+# slower buffer sizes are tried to come nearer the lead within that.
 set early_branch_ports {rr_valid rr_tag[*] rr_data[*]}
 set early_branch_lead 45
-set early_branch_limit 45
-set early_branch_buffer BUFx4f_ASAP7_75t_L
+set early_branch_limit 42
+set early_branch_buffer {BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set early_branch_reach 150
 
 # Delay of the configuration tree
