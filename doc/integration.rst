@@ -189,6 +189,58 @@ clock. Drive scan_en low in functional mode. The chain lengths are from
 ``make scan-shift`` on the final netlist, which shifted a pattern through
 all 16 chains.
 
+Spare cells
+-----------
+
+The block carries spare cells for metal-only changes. They lie in 63
+clusters, one on each point of an 18 um grid over both arms of the L that is
+clear of the macros and their 3 um halo. The grid points, in um from the
+die's lower left corner, are:
+
+========= ===================================================== ========
+Row (y)   Columns (x)                                           Clusters
+========= ===================================================== ========
+10.08     10.08 to 280.08, every 18 um                          16
+28.08     10.08 to 154.08, every 18 um                          9
+46.08     10.08 to 154.08, every 18 um                          9
+64.08     10.08 to 154.08, every 18 um                          9
+82.08     10.08 to 136.08, every 18 um                          8
+100.08    10.08 to 136.08, every 18 um                          8
+118.08    118.08 and 136.08                                     2
+136.08    118.08 and 136.08                                     2
+========= ===================================================== ========
+
+Each cluster holds the same cells, all LVT, legalized into the rows next to
+its grid point:
+
+================== ===== ===========================================
+Cell               Count Connections
+================== ===== ===========================================
+NAND2x1            2     inputs tied low, output free
+NOR2x1             2     inputs tied low, output free
+INVx1              2     input tied low, output free
+AO22x1             1     inputs tied low, output free
+XOR2x1             1     inputs tied low, output free
+SDFHx1             1     D, SE and SI tied low, CLK on clk, QN free
+TIELOx1            1     drives every tied input of the cluster
+================== ===== ===========================================
+
+That is 567 spare cells and 63 tie cells, 630 instances in all, against
+about 1% of the logic cells. Cluster N's cells are named ``spare_N_`` and the
+cell and copy (for example ``spare_12_nand2x1_0``), its tie ``spare_N_tie``,
+and the tie's net ``spare_N_low``. Every figure of cells, instances and cell
+area in these notes and in the README leaves the spares out and gives them
+apart. The sign-off command counts them with the rest.
+
+Gates and ties are kept from repair and removal from placement on. The
+spare flop joins the clk port net before the clock tree is built, so the
+tree builder gives it a leaf like any register, and it is kept from repair
+once the tree stands. A flop kept earlier would stop the tree builder. The
+spare flops are on no scan chain. To use a spare, take its inputs off the tie
+net and wire it in metal. A spare flop needed on cfg_clk must have its clock
+pin moved to a cfg_clk leaf net, and its D stays low until then, so it holds
+0.
+
 Line buffer macros
 ------------------
 
