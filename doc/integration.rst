@@ -8,11 +8,12 @@ clocks, resets and supply that the block needs from the chip, the budgets it
 was closed to, and the views you get with it. The behaviour at the ports is
 in the interface specification, and the floorplan and clocking in the plan.
 
-The figures come from the release layout, which ``make signoff`` built from
-a clean checkout of commit d970bc9 (runs/release_1.0.rst). Pins, views and
-checks are from ``make views``, ``make check-views`` and ``make
-liberty-ports`` on that layout. Clock arrivals, drop, power and sign-off
-slack are from the full sign-off run of that layout with ``--record``.
+The figures come from the release 1.1 layout, which ``make signoff`` built
+from a clean checkout of commit a930ddc (runs/release_1.1.rst). Pins, views
+and checks are from ``make views`` and ``make check-views`` on that layout,
+and clock arrivals, drop, power and sign-off slack from the full sign-off run
+of that layout with ``--record``. The comparison of the timing views with the
+block (``make liberty-ports``) was made on release 1.0 and not repeated.
 
 Outline and pins
 ----------------
@@ -74,8 +75,8 @@ BUFx4_ASAP7_75t_L driving each clock pin):
 ========= ======= ======= =======
 Clock     SS      TT      FF
 ========= ======= ======= =======
-clk       247 ps  182 ps  145 ps
-cfg_clk   235 ps  176 ps  142 ps
+clk       235 ps  174 ps  140 ps
+cfg_clk   241 ps  182 ps  148 ps
 ========= ======= ======= =======
 
 Balance the chip's registers that talk to the block to these arrivals, not to
@@ -159,18 +160,20 @@ footprints on M9:
 ===== ================= =========================== ==========================================
 Rail  Block's drop      Left for the chip's grid    Worst point
 ===== ================= =========================== ==========================================
-VDD   0.62% (4.3 mV)    1.38% (9.7 mV)              clock buffer of macro 8 of the line buffer
-VSS   0.53% (3.7 mV)    1.47% (10.3 mV)             a leaf clock buffer near macro 8
+VDD   0.59% (4.1 mV)    1.41% (9.9 mV)              clock buffer of macro 8 of the line buffer
+VSS   0.54% (3.8 mV)    1.46% (10.2 mV)             a gate beside macro 8
 ===== ================= =========================== ==========================================
 
-The block's power on the sustained workload at TT is 69.4 mW: 39.5 mW in the
-cells (51.4 mW internal with the macros, 16.6 mW switching, 1.4 mW leakage)
+The block's power on the sustained workload at TT is 65.3 mW: 35.4 mW in the
+cells (48.2 mW internal with the macros, 15.7 mW switching, 1.4 mW leakage)
 and 29.9 mW in the ten macros, whose view gives 3.0 mW each, the figure that
-the specification assumes. Budget the block with these. Release 1.0's first
-records gave 99.4 mW and drops of 0.92% and 0.81%, because the limits then
-added the 3 mW a macro once more on top of the macro's own view. The figures
-above are from ``signoff run signoff/dse.toml --only power,ir`` at commit aba3f34 on the release 1.0 layout (runs/baseline/power_ir_1.0.txt).
-They are estimates, since the macro power comes from its Liberty view alone.
+the specification assumes. Budget the block with these. Release 1.0 draws
+69.4 mW with drops of 0.62% and 0.53% (``signoff run signoff/dse.toml --only
+power,ir`` at commit aba3f34 on its layout, runs/baseline/power_ir_1.0.txt).
+Its first records gave 99.4 mW and drops of 0.92% and 0.81%, because the
+limits then added the 3 mW a macro once more on top of the macro's own view.
+These figures are estimates, since the macro power comes from its Liberty
+view alone.
 
 Scan
 ----

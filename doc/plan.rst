@@ -240,6 +240,12 @@ the syndrome trees, where the cells draw four to five times the average
 current. M5 straps therefore feed the rails every 2.7 um, and the M8 and M9
 mesh is 2.0 um wide at a 6.0 um pitch, the widest that M8 allows.
 
+Each macro draws the 3 mW that the specification assumes, which is also what
+its Liberty view gives on the workload at TT (3.0 mW), so no power is added
+to the view. The sign-off runs give 69.4 mW on the workload at TT for release
+1.0 (29.9 mW of it in the macros) and 65.3 mW for release 1.1, with drops of
+0.62% and 0.59% on VDD (runs/release_1.0.rst and runs/release_1.1.rst).
+
 RTL freeze
 ----------
 

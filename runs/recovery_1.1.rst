@@ -9,11 +9,12 @@ these went: 1,816 hold buffers on scan links and 1,648 on read-return inputs,
 line buffer's address queue, and 9,261 inverters on a flop's QN. This record
 gives each change, the report line that led to it, and its gain.
 
-The figures for release 1.1 are from the sign-off run of the layout of
-commit cb51a9c (``signoff run`` with the files of that build, DEF SHA-256
-1f1c3caf2649...), which ``make signoff`` rebuilt byte for byte
-(runs/release_1.1.rst). The intermediate layouts were built with
-``make ci-flow layout`` in build folders of their own, from the commits named.
+The figures for release 1.1 are from the run ``signoff run signoff/dse.toml
+--record`` that ``make signoff`` made from a clean checkout of commit a930ddc
+(runs/release_1.1.rst), and from ``make hold-groups`` and ``make
+power-breakdown`` on the same layout (DEF SHA-256 3a72971be7f4...). The
+intermediate layouts were built with ``make ci-flow layout`` in build folders
+of their own, from the commits named.
 
 Scan chains ordered along the clock tree
 ----------------------------------------
@@ -43,38 +44,51 @@ about 21 ps. A branch at the mean therefore still needs buffers, so the gate
 of these registers now takes its clock from the tree net that brings them
 nearest 45 ps ahead of the mean at SS, through a buffer of its own, and never
 more than 45 ps ahead, since port registers must lie within 47 ps of the mean
-at sign-off (commits cdae04b and cb51a9c). On the release layout the
-clock-tree stage took the root net, 43.2 ps ahead at SS and 27.8 ps at FF,
-and the read-return hold buffers fell to 241.
+at sign-off (commits cdae04b, cb51a9c and e16fa64). Through a BUFx4f from
+the root net the branch was 43.2 ps ahead at SS on the estimated tree and
+the read-return hold buffers fell to 241, but its earliest register read
+47.7 ps ahead of the mean at sign-off, over the 47.05 ps allowed::
+
+    port_skew/func/SS/clk fail 0.047687 ns (at most 0.04705), u_datapath.u_ingress.tag[2]$_DFF_P_/CLK at 0.1873, mean 0.235
+
+The stage therefore tries three buffer sizes on each tap and keeps every
+register of the branch within 42 ps of the mean on the estimate. On the
+release layout it took the root net through a BUFx2, 34.6 ps ahead at SS and
+23.6 ps at FF, and sign-off reads::
+
+    port_skew/func/SS/clk pass 0.038297 ns (at most 0.04705), u_datapath.u_ingress.tag[2]$_DFF_P_/CLK at 0.1971, mean 0.2354
+
+The read-return hold buffers fell to 415.
 
 The earlier attempt of 1.0, one level up, lost snoop setup (+18.5 against
 +24.5 ps). Repeated on the new flow it went from +24.3 to +22.0 ps at the
 worst snoop endpoint: 1.4 ps from an earlier capture, 0.4 ps from a later
 reference launch and 1.8 ps from a slower routed data path, within the 2 to 6
 ps that two flows of the same tree differ by. The release layout ends at
-+43.7 ps in the flow.
++44.4 ps in the flow and +46.7 ps at sign-off.
 
 Hold buffers by endpoint group, all stages, final layout (``make
 hold-groups``):
 
-==================================== ========== ========== ==========
-Endpoint group                       1.0        5a57f53    1.1
-==================================== ========== ========== ==========
-Scan shift, register Q to scan SI    1,816      29         41
-Read-return input to ingress D       1,648      1,089      241
-Register to macro input              339        1          42
-Register to register D or gate       153        286        799
-Configuration write data input       32         33         30
-Read-return tag input                12         5          0
-Scan input                           10         12         10
-Other inputs                         1          1          2
-All                                  4,011      1,456      1,165
-==================================== ========== ========== ==========
+==================================== ========== ========== ========== ==========
+Endpoint group                       1.0        5a57f53    cb51a9c    1.1
+==================================== ========== ========== ========== ==========
+Scan shift, register Q to scan SI    1,816      29         41         40
+Read-return input to ingress D       1,648      1,089      241        415
+Register to macro input              339        1          42         40
+Register to register D or gate       153        286        799        725
+Configuration write data input       32         33         30         31
+Read-return tag input                12         5          0          2
+Scan input                           10         12         10         9
+Other inputs                         1          1          2          0
+All                                  4,011      1,456      1,165      1,262
+==================================== ========== ========== ========== ==========
 
-The register-to-register group grew with the clock gates below: the lane
-stage registers that take data straight from the stage before (stage7_data
-341, stage3_data 103, stage6_data 81, stage2_data 52) now sit behind gates
-whose branches differ by more than before. The routed ECO added 22 buffers.
+The register-to-register group grew with the clock gates below: on the
+layout of cb51a9c the lane stage registers that take data straight from the
+stage before (stage7_data 341, stage3_data 103, stage6_data 81, stage2_data
+52) sat behind gates whose branches differ by more than before. The routed
+ECO added 14 buffers on the release layout.
 
 Clock gates from synthesis
 --------------------------
@@ -123,8 +137,8 @@ none was kept:
   their own polarity), and the equivalence tool found no register pairing
   within its budget.
 
-With fewer enable multiplexers, 7,477 inverters remain on a flop's QN
-(9,261 in 1.0), 2.63 mW and 342.1 um2.
+With fewer enable multiplexers, 7,484 inverters remain on a flop's QN
+(9,261 in 1.0), 2.63 mW and 342.5 um2.
 
 Spare cells
 -----------
@@ -154,32 +168,35 @@ Group (mW)                       1.0        1.1        Change
 ================================ ========== ========== ==========
 Macros                           29.90      29.90      0
 Flops                            18.26      15.57      -2.69
-Clock tree buffers               6.82       6.07       -0.75
+Clock tree buffers               6.82       6.06       -0.76
 Clock gates                      0.74       0.83       +0.09
-Hold buffers                     1.07       0.27       -0.80
-Repair buffers                   2.99       3.19       +0.20
+Hold buffers                     1.07       0.32       -0.75
+Repair buffers                   2.99       3.16       +0.17
 Inverters                        3.74       3.74       0
-Data-path logic                  5.84       5.74       -0.10
-All                              69.36      65.30      -4.06
+Data-path logic                  5.84       5.73       -0.11
+All                              69.36      65.32      -4.04
 ================================ ========== ========== ==========
 
-================================ ============ ============
-Figure                           1.0          1.1
-================================ ============ ============
-Power on the workload at TT      69.36 mW     65.30 mW (-5.9%)
-Internal, switching, leakage     51.38, 16.55, 48.20, 15.68,
-                                 1.43 mW      1.41 mW
-Cell area without spares         10,172.5 um2 9,612.7 um2 (-5.5%)
-Placed instances without spares  62,864       55,605
-Hold buffers, all stages         4,011        1,165
-Setup at SS, flow                +24.5 ps     +43.7 ps
-Static drop VDD, VSS             0.62%, 0.53% 0.59%, 0.55%
-================================ ============ ============
+================================ ============== ==============
+Figure                           1.0            1.1
+================================ ============== ==============
+Power on the workload at TT      69.36 mW       65.32 mW (-5.8%)
+Internal, switching, leakage     51.38, 16.55,  48.24, 15.68,
+                                 1.43 mW        1.41 mW
+Cell area without spares         10,172.5 um2   9,615.4 um2 (-5.5%)
+Placed instances without spares  62,854         55,705
+Logic cells                      53,181         48,821
+Hold buffers, all stages         4,011          1,262
+Setup at SS, sign-off            +27.1 ps       +46.7 ps
+Hold at FF, sign-off             +1.8 ps        +2.2 ps
+Static drop VDD, VSS             0.62%, 0.53%   0.59%, 0.54%
+================================ ============== ==============
 
-Placed instances count every cell but taps and fill, and the ten macros. Of
-the 55,605 of release 1.1, 3,209 are repair and port buffers, 677 clock tree
-buffers, 1,165 hold buffers and 615 clock gates, against the specification's
-estimate of about 50,000.
+Placed instances are the sign-off command's count without the 630 spare
+instances. Of the 55,705 of release 1.1, 3,216 are repair and port buffers,
+677 clock tree buffers, 1,262 hold buffers and 615 clock gates, beside 48,821
+cells of the synthesized netlist, against the specification's estimate of
+about 50,000.
 
 Not run or not kept
 -------------------

@@ -4,8 +4,10 @@ Runs
 Each row is one run of the flow from a committed state. Slack is at SS in
 func, and after routing it is the sign-off command's figure where that was
 run. Hold before the clock tree uses ideal clocks, and after routing it is
-the sign-off command's figure at FF where that was run. Area counts cells and
-macros.
+the sign-off command's figure at FF where that was run; figures marked f are
+the flow's own, where the sign-off command was not run to the end. Area
+counts cells and macros, and from commit 5a57f53 on cells and area include
+the spare cells.
 
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================
 Commit     Stage        WNS (ps)  TNS (ps)  Hold     Overflow DRC        Cells Area um2 Record
@@ -22,4 +24,10 @@ f7afde5    routed       +27.5     0.0       +1.7     0        not run    62527 1
 7415f7e    synthesis    --        --        --       --       --         53244 15069    equivalence_points.rst
 f88ab7a    routed       +27.1     0.0       +1.8     0        not run    62854 17195    hold_repair.rst
 d970bc9    release      +27.1     0.0       +1.8     0        0          62854 17195    release_1.0.rst
+5a57f53    routed       +29.3     0.0       +2.0     0        not run    60908 17070    recovery_1.1.rst
+c0f0917    synthesis    --        --        --       --       --         49360 14860    recovery_1.1.rst
+cdae04b    routed       -23.2 f   -23.2 f   +2.0 f   0        0          56630 16792    recovery_1.1.rst
+92d82e3    synthesis    --        --        --       --       --         48879 14765    recovery_1.1.rst
+cb51a9c    routed       +43.8     0.0       +2.2     0        0          56225 16708    recovery_1.1.rst
+a930ddc    release      +46.7     0.0       +2.2     0        0          56335 16710    release_1.1.rst
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================

@@ -5,15 +5,15 @@ dse,bench_buffered_cycles_per_line,4
 dse,bench_cut_through_cycles_per_line,2.248
 dse,bench_cycles_per_line,2
 dse,bench_latency_cycles,10
-dse,cell_area_um2,10172.5
+dse,cell_area_um2,9688.02
 dse,core_area_um2,42200.4
 dse,die_area_um2,43147.5
 dse,excepted_endpoints,0
 dse,exceptions,2
-dse,hold_slack_ns,0.001767
+dse,hold_slack_ns,0.002186
 dse,period_ns,0.941
-dse,power_mw,99.3619
-dse,setup_slack_ns,0.027115
-dse,synth_cells,53234
-dse,timed_endpoints,59138
-dse,wire_length_um,628183
+dse,power_mw,65.3197
+dse,setup_slack_ns,0.046694
+dse,synth_cells,48869
+dse,timed_endpoints,59680
+dse,wire_length_um,601215

@@ -16,45 +16,73 @@ buffer of ten `fakeram_256x64` macros in the two arms of an L-shaped outline.
 
 ## Targets and results
 
-Figures are from the release run, `signoff run signoff/dse.toml --release`
-at commit 7a1d95c (SIGNOFF PASS dse: 30 passed), on the layout that `make signoff`
-built from a clean checkout of commit d970bc9; later commits change no input
-of the layout. The figures are recorded in `runs/signoff.csv` by the run
-with `--record` at commit d970bc9 (runs/release_1.0.rst). Rows marked *own*
-come from the project's own checks on the same layout, and *bench* rows from
-the testbench's FIGURE lines in the same run.
+Release 1.1 is the current layout. Its figures are from the run
+`signoff run signoff/dse.toml --record` that `make signoff SIGNOFF_FLAGS=--record`
+made from a clean checkout of commit a930ddc (SIGNOFF PASS dse: 29 passed),
+recorded in `runs/signoff.csv` (runs/release_1.1.rst). The 1.0 column is release 1.0 (commit 7a1d95c), with
+power and drop from the run `signoff run signoff/dse.toml --only power,ir`
+under the corrected limits (runs/release_1.0.rst, Power and drop corrected).
+Rows marked *own* come from the project's own checks on the same layout, and
+*bench* rows from the testbench's FIGURE lines in the same run.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock at SS, setup with OCV and 28 ps uncertainty | 941 ps, slack >= 0 | +27.1 ps (func), +6.49 ns (shift) |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +1.8 ps at FF, +3.0 ps at SS |
-| AXI4-Lite clock, divided and synchronous | 1882 ps | met in the same runs |
-| Port budgets: rr_ 330, wd_ 375, cmd_/snp_ 425, cfg_ 940 ps | slack >= 0 | met at SS, TT and FF |
-| Port register skew, clk at SS | 47.1 ps | 21.3 ps |
-| Static IR drop a rail, 3 mW a macro, bump footprints on M9 | 2% | 0.62% VDD, 0.53% VSS (estimate, corrected run) |
-| SLVT share of instances | 25% | 6.9% (*own*) |
-| Utilization over the L | 52% at the floorplan | 51.6% at the floorplan, 54.7% routed (*own*) |
-| Outline: L, 2:1 bounding box, frozen at RTL freeze | die area <= 43,148 um2 | 293.76 x 146.88 um, 43,147 um2 |
-| Signal layers M1 to M7, supply M8 and M9 | | 0 nets above M7 |
-| Instances as placed | about 50,000 | 53,181 logic cells, 62,854 with taps, tree and hold buffers |
-| Latency, read return to write data, no contention | 14 cycles | 10 cycles (*bench*) |
-| Throughput, cycles per line | 2.0 | 2.0 (*bench*) |
-| Lines held with the write port stalled | 128 | 128, and the 129th read waits (*bench*) |
-| Scan: 16 chains, one clock each | all shift | 16 of 16 (*own*, final netlist) |
-| No control output unknown after reset | | pass (*own*, four-state) |
-| Coverage, lines and branches | 90% | 99.6% and 99.5% |
-| Mutants caught | 85%, control 70% | 30 of 30, control 20 of 20 |
-| Router markers, DRC | 0 | 0 and 0 (macros are LEF outlines) |
-| Power on the workload at TT | | 69.4 mW (estimate, corrected run) |
+| Target | Limit | 1.0 (corrected) | 1.1 |
+|---|---|---|---|
+| Core clock at SS, setup with OCV and 28 ps uncertainty | 941 ps, slack >= 0 | +27.1 ps (func), +6.49 ns (shift) | +46.7 ps (func), +6.42 ns (shift) |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +1.8 ps at FF, +3.0 ps at SS | +2.2 ps at FF, +10.8 ps at SS |
+| AXI4-Lite clock, divided and synchronous | 1882 ps | met | met |
+| Port budgets: rr_ 330, wd_ 375, cmd_/snp_ 425, cfg_ 940 ps | slack >= 0 | met at SS, TT and FF | met at SS, TT and FF |
+| Port register skew, clk at SS | 47.1 ps | 21.3 ps | 38.3 ps |
+| Static IR drop a rail, the macro's 3 mW, bump footprints on M9 | 2% | 0.62% VDD, 0.53% VSS | 0.59% VDD, 0.54% VSS |
+| Power on the workload at TT (estimate) | 5% below 1.0 | 69.4 mW | 65.3 mW (-5.8%) |
+| Cell area, spares left out | below 1.0 | 10,172.5 um2 | 9,615.4 um2 |
+| Instances as placed, spares left out | about 50,000 | 62,854 (53,181 logic cells) | 55,705 (48,821 logic cells) |
+| Spare cells | about 1% | none | 567 in 63 clusters, with 63 ties (72.6 um2) |
+| Hold buffers, all stages (*own*) | at most 2,000 | 4,011 | 1,262 |
+| SLVT share of instances | 25% | 6.9% (*own*) | 5.4% (*own*) |
+| Outline: L, 2:1 bounding box, frozen at RTL freeze | die area <= 43,148 um2 | 293.76 x 146.88 um, 43,147 um2 | the same |
+| Signal layers M1 to M7, supply M8 and M9 | | 0 nets above M7 | 0 nets above M7 |
+| Latency, read return to write data, no contention | 14 cycles | 10 cycles (*bench*) | 10 cycles (*bench*) |
+| Throughput, cycles per line | 2.0 | 2.0 (*bench*) | 2.0 (*bench*) |
+| Lines held with the write port stalled | 128 | 128 (*bench*) | 128 (*bench*) |
+| Scan: 16 chains, one clock each | all shift | 16 of 16 (*own*) | 16 of 16 (*own*) |
+| No control output unknown after reset | | pass (*own*) | pass (*own*) |
+| Final netlist proved against the RTL (*own*) | | not run | 2,551 of 2,551 compare points |
+| Coverage, lines and branches | 90% | 99.6% and 99.5% | 99.6% and 99.5% |
+| Mutants caught | 85%, control 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Router markers, DRC | 0 | 0 and 0 | 0 and 0 (macros are LEF outlines) |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 7a1d95c. The release run of the sign-off command
-at that commit ended in `SIGNOFF PASS dse: 30 passed`, with nothing pending
-(runs/release_1.0.rst). The hand-off views are built from it by `make
-views` and read back by `make check-views` (below). RTL freeze is declared
-at commit 3dc1510, with the outline that the plan gives (Floorplan, RTL
-freeze), and the locked limits hold that outline as a goal on the die area.
+Release 1.1 is the commit that records it (runs/release_1.1.rst), on which
+the release run of the sign-off command is made. It recovers
+power and area at their causes, adds spare cells for metal-only changes and
+fixes two hand-off defects (runs/recovery_1.1.rst):
+
+* The scan chains are stitched again once the clock tree is built, by clock
+  gate branch and leaf buffer, and the read-return registers are clocked
+  from the root net about 35 ps ahead of the mean, since their input hold
+  runs from the reference register's early edge to their own late edge.
+  Hold buffers fell from 4,011 to 1,262 (scan links 1,816 to 40,
+  read-return inputs 1,648 to 415).
+* Synthesis gates the enables of eight bits or more with the kit's clock
+  gate (271 gates for 2,156 register bits, the line buffer's address queue
+  among them), which took 2.7 mW off the flops.
+* 63 spare clusters on an 18 um grid over both arms (doc/integration.rst,
+  Spare cells).
+* The outline stays frozen whatever the netlist's area, and the floorplan
+  check fails on any other.
+* The shift constraints view holds scan_en on the scan flops' SE, so that
+  OpenSTA passes the clock through the gates, and `make check-views` judges
+  shift as it judges func (doc/integration.rst, Hand-off views).
+* `make signoff` now also proves the final netlist against the RTL with the
+  equivalence tool (runs/equivalence_final.rst). The sign-off command's own
+  RTL check of the same netlist leaves 130 of 43,072 compare points to
+  random cycles; the equivalence proof covers the delivered netlist in full
+  in functional mode.
+
+Release 1.0 stays buildable: `git checkout 7a1d95c` and `make signoff`
+rebuild it, and runs/release_1.0.rst holds its record. RTL freeze stands at
+commit 3dc1510. No RTL changed for release 1.1.
 
 Closed:
 
@@ -65,67 +93,50 @@ Closed:
 * Clock tree, routing, routed ECO, GDS, sign-off in func and shift at the one
   flat level `dse`. Flat timing across a hierarchy does not apply, since the
   block has no hardened partition.
-* Hold repaired at its cause (runs/hold_repair.rst): the routed stages now
-  time the sign-off extraction and take the port delays from the extracted
-  tree, which put the flow's hold slack within 1.5 ps of sign-off's on every
-  endpoint, and the routed ECO pads hold to 2 ps instead of 12 ps. It added
-  94 buffers in place of 3,844; the layout has 62,854 instances in place of
-  66,175.
-* The worst paths of the release layout are on record with what limits each
+* Hold at its cause (runs/hold_repair.rst, runs/recovery_1.1.rst), power and
+  area at their causes (runs/power_area_1.0.rst, runs/recovery_1.1.rst).
+* The worst paths of release 1.0 are on record with what limits each
   (runs/worst_paths.rst).
 * The bench checks the edge on which BASE_LINE moves exactly, as the
   interface specification states it (Copy operation), through the snoop
-  hold: in every cycle snp_ready must equal the hold computed from BASE_LINE,
-  the re-reads transferred while the line was at BASE_LINE, and the offer of
-  its write command. RTL copies that move BASE_LINE one cycle late or early
-  fail the snoop run.
-* The re-encoders are kept whole at synthesis, which lets the sign-off RTL
-  check prove 108 of its 128 check bits (127 of 43,072 points undecided, from 270) (runs/equivalence_points.rst).
+  hold.
 * The project's own checks: scan shift through all 16 chains, the four-state
   reset check, the floorplan check on the placed and the final layouts
-  (utilization over the L, SLVT share, pins, macros, chains, layers), the
-  read-back of every hand-off view, each seen to fail on its bad input
-  (`make checks-bad`, `make test-floorplan-bad`, `make test-views-bad`).
-  Port register skew is the sign-off command's own check, so no script of
-  the project measures it.
+  (outline, utilization, SLVT share, pins, macros, chains, layers), the
+  read-back of every hand-off view in both modes, the final netlist's
+  equivalence proof and the power breakdown, each seen to fail on its bad
+  input (`make checks-bad`, `make test-floorplan-bad`, `make test-views-bad`,
+  `make test-power-bad`, runs/equivalence_final.rst). Port register skew is
+  the sign-off command's own check, so no script of the project measures it.
 * Hand-off views, integration notes (doc/integration.rst) and the rebank note
   (doc/rebank_note.rst).
-* `make signoff` from a clean checkout of commit d970bc9 with an empty HOME
-  rebuilt the layout byte for byte as the working build had it, wrote the
-  views and the picture, and passed the scan shift, reset, floorplan and view
-  checks (runs/release_1.0.rst).
-* CI (`.ci/run`) passed on a clean clone of commit 710e23d with an empty
-  HOME in 11 minutes.
+* CI (`.ci/run`) passed on a clean clone of commit a930ddc with an empty
+  HOME in 9 minutes.
 
 Open and known weaknesses:
 
 * The kit has no layout of `fakeram_256x64`, so DRC and LVS take the macros
   as their LEF outlines. Timing through the macros rests on a typical-only
   view derated by 10%, and power and IR drop on its Liberty view's 3.0 mW
-  budget. These figures are estimates.
-* The sign-off RTL check proves all but 127 of 43,072 compare points,
-  which rest on 20,000 random cycles: 20 re-encoder check bits and 107 decode
-  syndrome bits. Each is a wide parity (17 to 86 inputs), which the proof's
-  SAT pass does not decide within its conflict limit once synthesis has
-  regrouped the tree; the syndromes have no inner node that the RTL names
-  (runs/equivalence_points.rst).
-* The read-return inputs keep one to three hold buffers each (1,648 in all),
-  added at the clock-tree and global-route stages: the ingress branch
-  reaches its registers 10.4 ps after the clock's mean at SS. Moving its clock
-  gate one level up the tree took that group to 898 but cost setup on the
-  snoop paths (+18.5 ps against +24.5 ps by the flow), so it was not kept
-  (runs/hold_repair.rst).
-* The timing views are stricter than the block on 44 ports at SS (by up to
-  12.6 ps) and 47 at FF (by up to 8.5 ps), configuration and snoop ports,
-  where the layout tool that writes them adds a delay for two inputs of one
-  cell on one net, which the sign-off timer does not (doc/integration.rst,
-  Timing views against the block).
+  a macro. These figures are estimates.
+* 7,484 inverters still sit on a flop's QN (2.63 mW). Three attempts to take
+  them out were not kept: synthesis then merged registers that the RTL copies
+  on purpose and saved no power, or the sign-off logic checks failed on
+  registers held in the complement (runs/recovery_1.1.rst).
+* The sign-off RTL check leaves 130 of 43,072 compare points, re-encoder
+  check bits among them, to random cycles (runs/equivalence_points.rst gives
+  the cause). The equivalence tool proves the same netlist in full.
+* The register-to-register hold buffers rose from 153 to 725, on lane stage
+  registers that take data straight from the stage before behind gates whose
+  branches differ.
+* The timing views are stricter than the block on some configuration and
+  snoop ports (up to 12.6 ps at SS and 8.5 ps at FF on release 1.0), where
+  the layout tool that writes them adds a delay for two inputs of one cell
+  on one net, which the sign-off timer does not (doc/integration.rst, Timing
+  views against the block). `make liberty-ports` was not run on release 1.1.
 * Mutant draws with seeds 2 and 3, beside the sign-off default, leave two
   survivors: a stage valid of decode lane 1 or 2 stuck at 1 (or reset to 1).
-  Each stage valid feeds only the next valid and a clock-gate enable, and the
-  outcome table and line buffer take a beat only when the tag pipeline says
-  so, so no port or register that the specification states tells them
-  apart. That was reasoned from the RTL, not proved.
+  That they are not observable was reasoned from the RTL, not proved.
 * Two lanes were estimated, not built (runs/synthesis_lanes.rst).
 
 ## Using it
@@ -148,7 +159,7 @@ The other targets:
 | `make model-test` | reference model against its vectors |
 | `make model` | the two protocol models (outside CI) |
 | `make ci-flow` | synthesis, floorplan, placement and the floorplan check |
-| `make equivalence` | placed netlist against the RTL |
+| `make equivalence`, `make equivalence-final` | placed and final netlists against the RTL |
 | `make early` | early sign-off of the placed DEF |
 | `make ir` | static drop on the placed grid |
 | `make layout` | clock tree, routing, routed ECO, final database and GDS |
@@ -156,24 +167,25 @@ The other targets:
 | `make check-views` | reads every view back; `make test-views-bad` shows it failing on bad views |
 | `make liberty-ports` | the timing views against the block's own port timing |
 | `make hold-groups`, `make hold-correlation` | hold buffers by endpoint group; flow against sign-off hold slack |
+| `make power-breakdown` | power and area of the final layout by cell group (`POWER_SIGNOFF_DIR`); `make test-power-bad` shows it failing on altered power files |
 | `make scan-shift` | shift simulation through every scan chain |
 | `make xcheck` | four-state check of the control outputs after reset |
 | `make checks-bad` | the project's checks on bad inputs, each of which must fail |
-| `make signoff` | everything from a clean checkout to GDS and the views, then the sign-off command and the project's checks (outside CI); `SIGNOFF_FLAGS=--release` or `--record` is passed on |
+| `make signoff` | everything from a clean checkout to GDS and the views, then the sign-off command and the project's checks, the final netlist's equivalence proof among them (outside CI); `SIGNOFF_FLAGS=--release` or `--record` is passed on, one at a time |
 
 ### Hand-off views
 
 `make views` (after `make ci-flow layout`) writes into `build/dse/views`,
 from the final database:
 
-| View | File | Size at release |
+| View | File | Size at release 1.1 (bytes) |
 |---|---|---|
-| Layout, merged with the cell layouts (macros as empty cells) | `dse.gds` | 123.9 MB |
-| Abstract: pins, obstructions cut to the L, supply pins on M9 | `dse.lef` | 1.5 MB |
-| Timing at SS, TT and FF, one corner a session, no input drivers | `dse_SS.lib`, `dse_TT.lib`, `dse_FF.lib` | 4.2 MB each (SS 4,243,297, TT 4,232,272, FF 4,173,155 bytes) |
-| Netlist with the scan ports, without fill and taps | `dse.v` | 9.0 MB |
-| Parasitics of the routed layout | `dse.spef` | 124.4 MB |
-| Constraints of the func and shift modes | `dse_func.sdc`, `dse_shift.sdc` | 0.71 MB each |
+| Layout, merged with the cell layouts (macros as empty cells) | `dse.gds` | 118,877,438 |
+| Abstract: pins, obstructions cut to the L, supply pins on M9 | `dse.lef` | 1,346,710 |
+| Timing at SS, TT and FF, one corner a session, no input drivers | `dse_SS.lib`, `dse_TT.lib`, `dse_FF.lib` | 4,292,854, 4,508,625, 4,534,246 |
+| Netlist with the scan ports and spares, without fill and taps | `dse.v` | 8,346,550 |
+| Parasitics of the routed layout | `dse.spef` | 115,692,920 |
+| Constraints of the func and shift modes | `dse_func.sdc`, `dse_shift.sdc` | 713,075 and 2,002,538 |
 
 How each is made, what it was checked against and what it leaves out is in
 doc/integration.rst (Hand-off views).
