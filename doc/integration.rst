@@ -305,20 +305,21 @@ scan_en held on its port or with cfg_clk made a virtual clock).
 ``dse.spef``
     The routed stages' extraction, made by openroad with the kit's via
     resistance, which serves all three corners. Apart from its header it is
-    the same file as the sign-off run's own extraction of the release layout.
+    the same file as the sign-off run's own extraction of the same layout
+    (compared from its 20th line on, on releases 1.0 and 1.1).
     The check fails if a driver with loads has no parasitics. The unused
     carry outputs of adder cells and the unread spare lane drive nothing and
     have none. With the netlist and the functional constraints, timed in
     openroad, it gives the worst slacks below, in ps, beside the sign-off
-    run's; hold reads up to 2.6 ps better at TT and 1.3 ps at SS, and equal
-    at FF.
+    run's; hold reads 1.0 ps below sign-off's at SS, 2.7 ps at TT and 2.0 ps
+    at FF, so the views are the stricter.
 
     ======== ========= ================= ========= =================
     Corner   Setup     Setup, sign-off   Hold      Hold, sign-off
     ======== ========= ================= ========= =================
-    SS       28.6      27.1              4.3       3.0
-    TT       150.4     150.6             7.4       4.8
-    FF       211.7     213.4             1.8       1.8
+    SS       45.9      46.7              9.8       10.8
+    TT       167.5     165.9             4.0       6.7
+    FF       232.9     228.2             0.2       2.2
     ======== ========= ================= ========= =================
 
 ``dse_func.sdc``, ``dse_shift.sdc``
@@ -339,19 +340,21 @@ scan_en held on its port or with cfg_clk made a virtual clock).
     at 1, and leaves SE of the clock gates free, so that the timer passes the
     clock through each gate, as the gate does in shift. If your chip holds
     its scan enable by case analysis ahead of the block, hold the block's
-    flop pins in the same way. The figures below are in ps at SS, from
-    ``make views`` and ``make check-views`` on the release 1.0 layout (commit
-    7a1d95c) with the view writer of this change, beside the
-    release run's shift view (scan_en held on the port) and the sign-off
-    run's shift mode.
+    flop pins in the same way. The figures below are in ps at SS. The first
+    three rows are from ``make views`` and ``make check-views`` on the
+    release 1.0 layout (commit 7a1d95c), with release 1.0's shift view
+    (scan_en held on the port) and with this one, beside the sign-off run's
+    shift mode; the last two are release 1.1's.
 
-    ======================== ============= ======== ======
-    Shift constraints        Unconstrained Setup    Hold
-    ======================== ============= ======== ======
-    Held on the port         19,642        6512.6   18.9
-    Held on the flop pins    0             6414.6   4.3
-    Sign-off                 0             6488.4   3.0
-    ======================== ============= ======== ======
+    ============================== ============= ======== ======
+    Shift constraints              Unconstrained Setup    Hold
+    ============================== ============= ======== ======
+    1.0, held on the port          19,642        6512.6   18.9
+    1.0, held on the flop pins     0             6414.6   4.3
+    1.0, sign-off                  0             6488.4   3.0
+    1.1, held on the flop pins     0             6374.5   9.8
+    1.1, sign-off                  0             6419.7   10.8
+    ============================== ============= ======== ======
 
     The view also times scan_en to SE of each clock gate, which sign-off
     holds constant. Its 3 ns input budget sets the worst setup path, to

@@ -64,9 +64,21 @@ register clocked in both modes.
 Release run
 -----------
 
-The release run, ``signoff run signoff/dse.toml --release``, is made in the
-same checkout on the commit that adds this record, which changes no input of
-the layout.
+The checkout was brought to commit 56472f9, which adds this record and the
+README and changes no input of the layout: ``make layout views`` found every
+stage's inputs unchanged and ran none again. ``signoff run
+signoff/dse.toml --release --out build/signoff/release`` there took 27
+minutes and ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  clocks       16 of 16 items passed, 1573 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 23 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Nothing is pending, and the record run's figures agree with the release
+run's within 2%. Release 1.1 is commit 56472f9.
 
 Figures against release 1.0
 ---------------------------
