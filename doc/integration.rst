@@ -12,8 +12,7 @@ The figures come from the release 1.1 layout, which ``make signoff`` built
 from a clean checkout of commit a930ddc (runs/release_1.1.rst). Pins, views
 and checks are from ``make views`` and ``make check-views`` on that layout,
 and clock arrivals, drop, power and sign-off slack from the full sign-off run
-of that layout with ``--record``. The comparison of the timing views with the
-block (``make liberty-ports``) was made on release 1.0 and not repeated.
+of that layout with ``--record``.
 
 Outline and pins
 ----------------
@@ -379,71 +378,71 @@ delay from the clock pin to the port. Every port is timed from an edge at its
 clock pin. The flat block is timed with the hand-off constraints once as
 signed off and once without their input drivers, as the views are written.
 Each view is timed under a top with propagated clocks, the block's derates
-and 10 fF on each output. Figures are in ps, from the views of the
-signed-off layout.
+and 10 fF on each output. Figures are in ps, from the views of release 1.1
+(``make liberty-ports`` in the clean checkout of commit 56472f9).
 
 ================== ====== ============== ============= ============== =============== ======= ==========
 Port               Corner Path and setup Clock latency Flat, sign-off Flat, no driver Liberty Difference
 ================== ====== ============== ============= ============== =============== ======= ==========
-``rr_valid``       SS     117.5          131.1         -13.6          10.9            10.8    -0.1
-``rr_tag[0]``      SS     142.4          236.1         -93.7          -69.2           -69.3   -0.1
-``rr_data[0]``     SS     210.2          241.8         -31.5          -6.8            -6.8    0.0
-``rr_data[639]``   SS     134.5          241.2         -106.7         -82.1           -82.0   0.1
-``wd_ready``       SS     282.5          91.2          191.4          215.6           215.6   0.0
-``cmd_ready``      SS     373.8          219.2         154.6          178.3           178.3   0.0
-``cmd_flush_ack``  SS     155.6          235.5         -80.0          -55.4           -55.5   -0.1
-``snp_valid``      SS     221.8          220.1         1.6            22.0            25.9    3.9
-``snp_addr[31]``   SS     335.7          222.9         112.8          136.0           139.5   3.5
-``rst_n``          SS     365.6          235.5         130.0          147.4           149.1   1.7
-``cfg_awvalid``    SS     120.9          217.1         -96.2          -96.0           -96.1   -0.1
-``cfg_araddr[11]`` SS     448.3          217.1         231.3          231.9           241.2   9.3
-``cfg_wdata[31]``  SS     107.9          218.3         -110.4         -110.3          -110.3  0.0
-``cfg_rready``     SS     112.8          217.1         -104.3         -104.1          -104.0  0.1
-``cfg_rst_n``      SS     180.7          217.8         -37.1          -37.6           -37.0   0.6
-``wd_valid``       SS                                  495.9          462.7           463.0   0.3
-``wd_tag[0]``      SS                                  508.4          475.3           475.9   0.6
-``wd_data[0]``     SS                                  421.9          388.8           388.9   0.1
-``wd_data[671]``   SS                                  419.6          386.5           386.6   0.1
-``cmd_valid``      SS                                  593.7          560.5           560.9   0.4
-``cmd_addr[31]``   SS                                  514.5          481.3           482.1   0.8
-``cmd_flush``      SS                                  480.8          447.6           448.0   0.4
-``snp_ready``      SS                                  453.5          420.3           420.4   0.1
-``cfg_bvalid``     SS                                  394.7          388.7           388.7   0.0
-``cfg_rdata[31]``  SS                                  400.0          394.0           394.0   0.0
-``cfg_irq``        SS                                  403.9          397.9           398.0   0.1
-``rr_valid``       FF     60.9           77.2          -16.3          -7.5            -7.4    0.1
-``rr_tag[0]``      FF     78.2           137.3         -59.1          -49.9           -49.9   0.0
-``rr_data[0]``     FF     114.5          142.3         -27.8          -18.8           -18.8   0.0
-``rr_data[639]``   FF     72.9           142.9         -69.9          -60.7           -60.8   -0.1
-``wd_ready``       FF     163.5          54.1          109.4          117.9           117.8   -0.1
-``cmd_ready``      FF     219.8          131.7         88.1           96.6            96.6    0.0
-``cmd_flush_ack``  FF     85.0           141.3         -56.4          -47.5           -47.5   0.0
-``snp_valid``      FF     135.4          130.8         4.7            11.3            13.1    1.8
-``snp_addr[31]``   FF     202.3          130.8         71.5           79.6            81.4    1.8
-``rst_n``          FF     241.1          143.9         97.2           102.5           102.5   0.0
-``cfg_awvalid``    FF     68.2           130.8         -62.6          -62.2           -62.2   0.0
-``cfg_araddr[11]`` FF     264.0          132.6         131.3          131.8           139.9   8.1
-``cfg_wdata[31]``  FF     58.1           133.7         -75.6          -75.2           -75.2   0.0
-``cfg_rready``     FF     60.7           130.8         -70.1          -70.0           -70.0   0.0
-``cfg_rst_n``      FF     107.0          130.9         -23.9          -24.1           -23.8   0.3
-``wd_valid``       FF                                  274.7          262.0           262.2   0.2
-``wd_tag[0]``      FF                                  282.2          269.5           269.5   0.0
-``wd_data[0]``     FF                                  236.8          224.1           224.1   0.0
-``wd_data[671]``   FF                                  236.6          223.9           224.0   0.1
-``cmd_valid``      FF                                  333.8          321.1           321.7   0.6
-``cmd_addr[31]``   FF                                  290.9          278.1           278.3   0.2
-``cmd_flush``      FF                                  266.1          253.4           253.4   0.0
-``snp_ready``      FF                                  256.2          243.5           243.7   0.2
-``cfg_bvalid``     FF                                  222.1          219.1           219.2   0.1
-``cfg_rdata[31]``  FF                                  226.5          223.5           223.5   0.0
-``cfg_irq``        FF                                  227.3          224.3           224.4   0.1
+``rr_valid``       SS     108.5          85.6          23.0           38.0            38.0    0.0
+``rr_tag[0]``      SS     67.8           187.5         -119.7         -104.6          -104.6  0.0
+``rr_data[0]``     SS     73.0           190.9         -117.9         -102.7          -102.8  -0.1
+``rr_data[639]``   SS     101.4          187.4         -86.0          -71.0           -71.0   0.0
+``wd_ready``       SS     397.7          204.9         192.8          205.4           205.3   -0.1
+``cmd_ready``      SS     358.7          214.2         144.6          157.7           157.7   0.0
+``cmd_flush_ack``  SS     105.9          211.1         -105.1         -90.1           -90.1   0.0
+``snp_valid``      SS     283.8          214.0         69.8           85.6            85.6    0.0
+``snp_addr[31]``   SS     320.9          214.0         106.9          120.9           120.9   0.0
+``rst_n``          SS     355.4          228.2         127.3          140.5           140.4   -0.1
+``cfg_awvalid``    SS     126.3          224.8         -98.4          -98.3           -98.3   0.0
+``cfg_araddr[11]`` SS     515.6          221.5         294.1          294.3           304.6   10.3
+``cfg_wdata[31]``  SS     107.5          224.4         -116.9         -117.0          -117.0  0.0
+``cfg_rready``     SS     113.3          224.8         -111.5         -111.6          -111.1  0.5
+``cfg_rst_n``      SS     238.9          223.9         15.0           15.0            19.9    4.9
+``wd_valid``       SS                                  439.1          416.1           416.3   0.2
+``wd_tag[0]``      SS                                  470.0          446.9           447.3   0.4
+``wd_data[0]``     SS                                  477.8          454.8           455.3   0.5
+``wd_data[671]``   SS                                  433.2          410.1           410.3   0.2
+``cmd_valid``      SS                                  509.0          486.0           486.3   0.3
+``cmd_addr[31]``   SS                                  548.8          525.7           526.1   0.4
+``cmd_flush``      SS                                  459.4          436.4           436.9   0.5
+``snp_ready``      SS                                  473.3          450.3           450.8   0.5
+``cfg_bvalid``     SS                                  399.9          394.2           394.3   0.1
+``cfg_rdata[31]``  SS                                  406.4          400.7           400.8   0.1
+``cfg_irq``        SS                                  385.4          379.7           379.8   0.1
+``rr_valid``       FF     56.3           48.4          8.0            14.5            14.5    0.0
+``rr_tag[0]``      FF     34.2           108.4         -74.2          -67.6           -67.6   0.0
+``rr_data[0]``     FF     37.0           112.3         -75.3          -68.7           -68.8   -0.1
+``rr_data[639]``   FF     58.0           109.8         -51.8          -45.4           -45.5   -0.1
+``wd_ready``       FF     224.9          119.0         105.9          110.7           110.8   0.1
+``cmd_ready``      FF     205.1          129.8         75.3           80.6            80.6    0.0
+``cmd_flush_ack``  FF     56.2           126.4         -70.2          -64.0           -64.0   0.0
+``snp_valid``      FF     164.4          125.9         38.5           45.1            46.8    1.7
+``snp_addr[31]``   FF     183.2          124.7         58.4           64.0            66.1    2.1
+``rst_n``          FF     223.7          136.4         87.3           92.2            92.2    0.0
+``cfg_awvalid``    FF     71.8           138.0         -66.1          -66.0           -66.0   0.0
+``cfg_araddr[11]`` FF     303.0          137.5         165.5          165.7           173.5   7.8
+``cfg_wdata[31]``  FF     56.4           137.8         -81.4          -81.2           -81.2   0.0
+``cfg_rready``     FF     61.0           138.0         -77.0          -77.1           -76.9   0.2
+``cfg_rst_n``      FF     131.9          136.4         -4.5           -4.4            -4.2    0.2
+``wd_valid``       FF                                  251.2          241.5           241.7   0.2
+``wd_tag[0]``      FF                                  260.6          250.9           251.3   0.4
+``wd_data[0]``     FF                                  260.8          251.1           251.2   0.1
+``wd_data[671]``   FF                                  234.4          224.7           225.0   0.3
+``cmd_valid``      FF                                  288.7          279.0           279.3   0.3
+``cmd_addr[31]``   FF                                  314.4          304.7           305.0   0.3
+``cmd_flush``      FF                                  253.1          243.5           243.7   0.2
+``snp_ready``      FF                                  267.6          257.9           258.2   0.3
+``cfg_bvalid``     FF                                  229.5          226.6           226.7   0.1
+``cfg_rdata[31]``  FF                                  233.2          230.4           230.4   0.0
+``cfg_irq``        FF                                  222.1          219.2           219.3   0.1
 ================== ====== ============== ============= ============== =============== ======= ==========
 
 The columns of the flat block show how the views are built. The path less
 the clock latency gives the requirement, so the latency of the block's trees
 is folded into each arc. The driver that the sign-off puts on every input,
 BUFx4_ASAP7_75t_L, adds to the data path and to the latency of both clocks.
-At SS it moves the requirements by up to 25 ps and the outputs by 33 ps on
+At SS it moves the requirements by up to 16 ps and the outputs by 23 ps on
 clk and 6 ps on cfg_clk, and your own drivers take its place. Without it, the
 views equal the flat block within 1 ps on every port with arcs (1,552 at
 each corner), except on these, where the views ask for more:
@@ -451,14 +450,15 @@ each corner), except on these, where the views ask for more:
 ============ ===== ============================================ ================
 Corner       Ports Ports where the view demands more            Largest
 ============ ===== ============================================ ================
-SS           44    ``snp_addr[31:0]``, snp_valid, rst_n,        12.6 ps
-                   ``cfg_araddr[11:8]``, ``cfg_araddr[1:0]``,   (snp_addr[5])
-                   ``cfg_awaddr[11:8]``
-FF           47    ``snp_addr[31:0]``, snp_valid,               8.5 ps
-                   ``cfg_araddr[11:0]``, ``cfg_wdata[1:0]``     (cfg_araddr[0])
+SS           9     ``cfg_araddr[11:8]``, ``cfg_araddr[4]``,     10.3 ps
+                   ``cfg_araddr[1]``, ``snp_addr[4:3]``,        (cfg_araddr[11])
+                   cfg_rst_n
+FF           44    ``snp_addr[31:0]``, snp_valid,               7.8 ps
+                   ``cfg_araddr[11:1]``                         (cfg_araddr[11])
 ============ ===== ============================================ ================
 
-On the layout of commit 3548577 the same ports showed it, and their paths
+Release 1.0 showed it on 44 ports at SS (up to 12.6 ps) and 47 at FF (up to
+8.5 ps), and on the layout of commit 3548577 the same ports did, and their paths
 were traced to cells with two inputs on one net, such as an OA332x1 of the
 cfg_araddr decode and an AO331x1 behind snp_valid. The layout tool, which
 writes the views, adds a delay for inputs that switch together (9.2 ps on

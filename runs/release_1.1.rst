@@ -141,11 +141,18 @@ dse_shift.sdc         2,002,538
 The shift view holds scan_en at 1 on each scan flop's SE rather than on the
 port, which makes it larger (doc/integration.rst, Hand-off views).
 
+``make liberty-ports`` in the same checkout at commit 56472f9 (6 minutes)
+compared the timing views with the block's own port timing::
+
+    ports: SS, 1552 ports, largest difference 10.3 ps at cfg_araddr[11], 9 ports over 1 ps
+    ports: FF, 1552 ports, largest difference 7.8 ps at cfg_araddr[11], 44 ports over 1 ps
+
+Every difference over 1 ps makes the view the stricter, as on release 1.0
+(44 ports by up to 12.6 ps at SS and 47 by up to 8.5 ps at FF).
+
 Not run
 -------
 
-* ``make liberty-ports`` (the timing views against the block's own port
-  timing) was not repeated on release 1.1.
 * Mutant draws with seeds other than the sign-off default were not repeated.
 * The macros have no layout and typical-only timing, so DRC, LVS, timing
   through them, power and drop stay estimates.

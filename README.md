@@ -133,10 +133,10 @@ Open and known weaknesses:
   registers that take data straight from the stage before behind gates whose
   branches differ.
 * The timing views are stricter than the block on some configuration and
-  snoop ports (up to 12.6 ps at SS and 8.5 ps at FF on release 1.0), where
-  the layout tool that writes them adds a delay for two inputs of one cell
-  on one net, which the sign-off timer does not (doc/integration.rst, Timing
-  views against the block). `make liberty-ports` was not run on release 1.1.
+  snoop ports (9 ports by up to 10.3 ps at SS and 44 by up to 7.8 ps at FF
+  on release 1.1), where the layout tool that writes them adds a delay for
+  two inputs of one cell on one net, which the sign-off timer does not
+  (doc/integration.rst, Timing views against the block).
 * Mutant draws with seeds 2 and 3, beside the sign-off default, leave two
   survivors: a stage valid of decode lane 1 or 2 stuck at 1 (or reset to 1).
   That they are not observable was reasoned from the RTL, not proved.
