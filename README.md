@@ -16,16 +16,17 @@ buffer of ten `fakeram_256x64` macros in the two arms of an L-shaped outline.
 
 ## Targets and results
 
-Release 1.1 is the current layout. Its figures are from the run
-`signoff run signoff/dse.toml --record` that `make signoff SIGNOFF_FLAGS=--record`
-made from a clean checkout of commit a930ddc (SIGNOFF PASS dse: 29 passed),
-recorded in `runs/signoff.csv`, and the release run
-`signoff run signoff/dse.toml --release` at commit 56472f9 in the same
-checkout (SIGNOFF PASS dse: 30 passed; runs/release_1.1.rst). The 1.0 column is release 1.0 (commit 7a1d95c), with
-power and drop from the run `signoff run signoff/dse.toml --only power,ir`
-under the corrected limits (runs/release_1.0.rst, Power and drop corrected).
-Rows marked *own* come from the project's own checks on the same layout, and
-*bench* rows from the testbench's FIGURE lines in the same run.
+Release 1.1 is the current layout. Its figures are from the run `signoff run
+signoff/dse.toml --record` that `make signoff SIGNOFF_FLAGS=--record` made
+from a clean checkout of commit a930ddc (SIGNOFF PASS dse: 29 passed),
+recorded in `runs/signoff.csv`, and the release run `signoff run
+signoff/dse.toml --release` at commit 56472f9 in the same checkout (SIGNOFF
+PASS dse: 30 passed; runs/release_1.1.rst). The 1.0 column is release 1.0
+(commit 7a1d95c), with power and drop from the run `signoff run
+signoff/dse.toml --only power,ir` under the corrected limits
+(runs/release_1.0.rst, Power and drop corrected). Rows marked *own* come from
+the project's own checks on the same layout, and *bench* rows from the
+testbench's FIGURE lines in the same run.
 
 | Target | Limit | 1.0 (corrected) | 1.1 |
 |---|---|---|---|
@@ -55,11 +56,11 @@ Rows marked *own* come from the project's own checks on the same layout, and
 
 ## Release 1.1
 
-Release 1.1 is commit 56472f9. The release run of the sign-off command at
-that commit ended in `SIGNOFF PASS dse: 30 passed`, with nothing pending
-(runs/release_1.1.rst). It recovers
-power and area at their causes, adds spare cells for metal-only changes and
-fixes two hand-off defects (runs/recovery_1.1.rst):
+Release 1.1 is commit 56472f9. The release run of the sign-off command at that
+commit ended in `SIGNOFF PASS dse: 30 passed`, with nothing pending
+(runs/release_1.1.rst). It recovers power and area at their causes, adds spare
+cells for metal-only changes and fixes two hand-off defects
+(runs/recovery_1.1.rst):
 
 * The scan chains are stitched again once the clock tree is built, by clock
   gate branch and leaf buffer, and the read-return registers are clocked
