@@ -43,7 +43,7 @@ module dse_core_status
     logic       drop_counted;
     logic       reread_counted;
     logic       base_uncorrectable;
-    logic       log_pushed;
+    logic       log_push;
     logic [3:0] outcome_count [4];
     logic [3:0] outcome_step [4];
     logic [31:0] codeword_count [4];
@@ -176,6 +176,7 @@ module dse_core_status
 
     // Log an uncorrectable line as the base passes it
     assign base_uncorrectable = (outcome_count[dse_pkg::OUTCOME_UNCORRECTABLE] != 4'd0);
+    assign log_push = base_move & base_uncorrectable;
 
     dse_line_log #(
         .DEPTH (16)
@@ -183,24 +184,26 @@ module dse_core_status
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
-        .push           (base_move & base_uncorrectable),
+        .push           (log_push),
         .push_line      (base_line),
         .pop            (pop_command),
         .clear_overflow (clear_command),
-        .pushed         (log_pushed),
+        .pushed         (),
         .head_line      (log_head),
         .count          (log_count),
         .overflow       (log_overflow)
     );
 
     // Set interrupt status on events, clear it on a write of ones, events first
+    // Every uncorrectable line sets bit 1, logged or not, so a full log still
+    // raises the interrupt.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             irq_status <= 3'b100;
         end
         else begin
             irq_status <= (irq_status & ~({3{irq_clear_command}} & irq_clear_mask))
-                        | {1'b0, log_pushed, copy_done};
+                        | {1'b0, log_push, copy_done};
         end
     end
 
