@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include mk/flow.mk
 -include mk/layout.mk
+-include mk/eco.mk
 -include mk/model.mk
 include mk/verif.mk
 -include mk/checks.mk

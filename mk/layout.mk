@@ -14,15 +14,17 @@ PLACED_DB := $(FLOW_DIR)/place/dse.odb
 CTS_DIR := $(FLOW_DIR)/cts
 ROUTE_DIR := $(FLOW_DIR)/route
 ECO_DIR := $(FLOW_DIR)/eco
-FINAL_DIR := $(FLOW_DIR)/final
-VIEWS_DIR := $(FLOW_DIR)/views
+FINAL_DIR ?= $(FLOW_DIR)/final
+VIEWS_DIR ?= $(FLOW_DIR)/views
 LAYOUT_NOTES := $(FLOW_DIR)/route_notes.txt
 
 LAYOUT_SETTINGS := flow/config.tcl flow/setup.tcl flow/config_layout.tcl flow/extract.tcl tools/layout_options.tcl
 CTS_INPUTS := $(PLACED_DB) $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/cts.tcl flow/scan.tcl flow/spares.tcl flow/clock_branches.tcl
 ROUTE_INPUTS := $(CTS_DIR)/dse.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/route.tcl
 ECO_INPUTS := $(ROUTE_DIR)/dse.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/eco.tcl
-FINAL_INPUTS := $(ECO_DIR)/dse.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/final.tcl flow/merge_gds.py
+# The final stage takes the timing repair's database, or a metal change's
+FINAL_FROM ?= $(ECO_DIR)/dse.odb
+FINAL_INPUTS := $(FINAL_FROM) $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/final.tcl flow/merge_gds.py
 VIEWS_INPUTS := $(FINAL_DIR)/dse.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/views.tcl
 
 .PHONY: cts route eco final views layout layout-notes layout-inputs-changed test-layout-bad
@@ -91,7 +93,7 @@ $(ECO_DIR)/dse.odb: $(ECO_DIR)/inputs.sha256
 final: $(FINAL_DIR)/dse.odb
 
 $(FINAL_DIR)/dse.odb: $(FINAL_DIR)/inputs.sha256
-	$(call run_layout_stage,final,$(ECO_DIR)/dse.odb,ECO_DB=$(ECO_DIR)/dse.odb)
+	$(call run_layout_stage,final,$(FINAL_FROM),ECO_DB=$(FINAL_FROM))
 	@test -s $(FINAL_DIR)/dse.gds || { echo "layout: final wrote no GDS"; rm -f $@; exit 1; }
 
 layout: final layout-notes
