@@ -228,8 +228,9 @@ A line is done when its write command has been transferred. BASE_LINE moves
 past done lines in address order, one a cycle. On each clk edge it advances by
 one when the write command of the line at BASE_LINE was transferred on an
 earlier edge, so it first moves on the edge after that transfer. Each line is
-counted and, if any of its codewords was uncorrectable, logged when BASE_LINE
-moves past it.
+counted when BASE_LINE moves past it. If any of its codewords was
+uncorrectable, the same edge logs the line, unless the log is full, and sets
+IRQ_STATUS.UNCORRECTABLE, whether the line was logged or not.
 A line snooped after its write-back was accepted is therefore counted once.
 The copy ends when BASE_LINE reaches END_LINE, or when it has been aborted and
 the window is empty. The engine then clears BUSY and sets IRQ_STATUS.DONE.
@@ -280,8 +281,9 @@ END_LINE     0x00C  RW     Line address after the last one, reset 0.
 THROTTLE     0x010  RW     Bits [8:0]: waiting beats above which no new read
                            is issued, reset 64.
 IRQ_ENABLE   0x014  RW     Bits [2:0], reset 0.
-IRQ_STATUS   0x018  R/W1C  Bit 0 DONE, bit 1 UNCORRECTABLE (a line was logged),
-                           bit 2 CORE_RESET (a core reset has ended, reset value 1).
+IRQ_STATUS   0x018  R/W1C  Bit 0 DONE, bit 1 UNCORRECTABLE (an uncorrectable
+                           line was counted, logged or not), bit 2 CORE_RESET
+                           (a core reset has ended, reset value 1).
 STATUS       0x01C  R      Bit 0 BUSY, bit 1 FLUSHING, bit 2 ABORTED, bit 3
                            CONFIG_ERROR, bit 4 LOG_NOT_EMPTY, bit 5 LOG_OVERFLOW,
                            bit 8 EPOCH.
@@ -302,8 +304,10 @@ The counters from LINES_DONE to REREADS are 32 bits wide and saturate. They
 count only while the engine is busy, and lines and codewords are counted when
 BASE_LINE moves past their line. CLEAR_COUNTERS sets them to zero and clears
 LOG_OVERFLOW. The log keeps the first 16 uncorrectable lines that are not
-popped. A line that finds it full is not logged and sets LOG_OVERFLOW. LOG_POP
-removes the oldest entry and has no effect on an empty log.
+popped. A line that finds it full is not logged and sets LOG_OVERFLOW, and
+like every uncorrectable line it sets IRQ_STATUS.UNCORRECTABLE. The line
+itself changes neither LOG_COUNT nor LOG_HEAD. LOG_POP removes the oldest entry
+and has no effect on an empty log.
 
 START begins a copy if the engine is idle. It loads FAILED, START_LINE and
 END_LINE into the core, sets NEXT_LINE and BASE_LINE to START_LINE, and clears
@@ -317,8 +321,12 @@ CONTROL is seen once by the core, in one core cycle.
 FAILED, START_LINE and END_LINE may be written at any time. The core reads them
 only at START. THROTTLE is read by the core in every cycle.
 
-IRQ_STATUS bits are set by core events and cleared by writing 1. A bit set by
-an event in the same cycle as its clear stays set.
+IRQ_STATUS bits are set by core events and cleared by writing 1. DONE is set
+when a copy ends, UNCORRECTABLE on each edge on which BASE_LINE moves past an
+uncorrectable line, and CORE_RESET when a core reset ends. A write of
+IRQ_STATUS clears its bits on the second clk edge after the cfg_clk edge on
+which the slave takes the write. A bit set by an event on that same edge stays
+set, because events take precedence over the clear.
 
 Resets
 ------
@@ -366,3 +374,18 @@ scan_out     out       16     Chain outputs.
 Chains 0 to 14 hold the clk registers and chain 15 holds the cfg_clk registers.
 In shift mode both clocks run at 100 MHz with scan_en high. Clock gates pass
 the clock while scan_en is high.
+
+Changes in release 1.2
+----------------------
+
+In release 1.1, IRQ_STATUS.UNCORRECTABLE was set only when a line was logged.
+An uncorrectable line that found the log full (16 lines not popped) set only
+STATUS.LOG_OVERFLOW and raised no interrupt. If your driver clears
+UNCORRECTABLE before it pops the log, it learned of later uncorrectable lines
+only by polling STATUS. From release 1.2, every uncorrectable line sets
+UNCORRECTABLE as BASE_LINE moves past it, logged or not.
+
+The log, LOG_COUNT, LOG_HEAD, LOG_OVERFLOW and the counters behave as in
+release 1.1, and an event on the edge of its clear still leaves the bit set.
+The edge on which a write of IRQ_STATUS clears its bits is now stated under
+Configuration port. It has not changed since release 1.1.
