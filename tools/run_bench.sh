@@ -17,6 +17,7 @@ runs=(
     "+test=core_reset"
     "+test=cfg_reset"
     "+test=window"
+    "+test=log_full"
     "+test=random +seed=1"
     "+test=random +seed=2"
 )
