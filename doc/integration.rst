@@ -8,11 +8,14 @@ clocks, resets and supply that the block needs from the chip, the budgets it
 was closed to, and the views you get with it. The behaviour at the ports is
 in the interface specification, and the floorplan and clocking in the plan.
 
-The figures come from the release 1.1 layout, which ``make signoff`` built
-from a clean checkout of commit a930ddc (runs/release_1.1.rst). Pins, views
-and checks are from ``make views`` and ``make check-views`` on that layout,
-and clock arrivals, drop, power and sign-off slack from the full sign-off run
-of that layout with ``--record``.
+The current release is 1.2, which is the release 1.1 layout with one
+function changed in metal (Changes in release 1.2, at the end of these
+notes). Outline, pins, LEF, constraints, clock tree and every sign-off figure
+are those of release 1.1, so the figures below come from the release 1.1
+layout, which ``make signoff`` built from a clean checkout of commit a930ddc
+(runs/release_1.1.rst). Pins, views and checks are from ``make views`` and
+``make check-views`` on that layout, and clock arrivals, drop, power and
+sign-off slack from the full sign-off run of that layout with ``--record``.
 
 Outline and pins
 ----------------
@@ -243,6 +246,8 @@ net and wire it in metal. A spare flop needed on cfg_clk must have its clock
 pin moved to a cfg_clk leaf net, and its D stays low until then, so it holds
 0.
 
+Release 1.2 uses one of them, the AO22x1 of cluster 35, and 566 are left.
+
 Line buffer macros
 ------------------
 
@@ -468,3 +473,99 @@ stays open: views written by openroad from the same DEF, parasitics and
 constraints fold the late derate into their clock-to-output arcs, and timed
 as above they read every port up to 31 ps off (outputs 28 ps slower at SS),
 so they were not kept.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes one function. Every uncorrectable line now sets
+IRQ_STATUS.UNCORRECTABLE as BASE_LINE moves past it, whether the log takes
+the line or finds it full (interface specification, Changes in release 1.2).
+Before, a line that found the log full set only STATUS.LOG_OVERFLOW.
+
+The change was made in metal on the release 1.1 layout. Every cell, filler
+and tap stands where it stood in release 1.1, with the same size, and the
+pins, outline, clock tree and scan chains are those of release 1.1. The LEF
+is therefore unchanged, and a chip floorplan built on release 1.1 takes
+release 1.2 as it is.
+
+In the logic, the next state of bit 1 of IRQ_STATUS took its set term from
+the log's push output, which is the push condition AND'ed with "log not
+full". Release 1.2 sets the bit from the push condition alone. One spare
+gate makes it:
+
+=================== ========================================================
+Item                Value
+=================== ========================================================
+Spare cell          ``spare_35_ao22x1_0`` (AO22x1) in cluster 35, the cluster
+                    nearest the status bit's next-state gate (4.2 um away)
+Function            AND of the push condition's two terms: an AO22 whose B
+                    pair stays on the tie is the AND of its A pair
+Inputs              A1 on base_move (net ``net6555``), A2 on the line's
+                    uncorrectable flag (net ``_019087_``), B1 and B2 on
+                    ``spare_35_low``
+Output              new net ``eco_uncorrectable_set``, to A1 and B1 of the
+                    next-state gate ``_059885_`` (OA331x1) of
+                    ``u_control.u_core_status.irq_status[1]``
+Nets rerouted       5: the two inputs, the old set term ``_019144_``, the
+                    tie net and the new net
+=================== ========================================================
+
+The new path to the status bit has 221 ps of setup slack at SS and 93 ps of
+hold slack at FF, and the paths through the two tapped nets lost less than
+1 ps.
+
+Of the 567 spare cells, 566 are left: cluster 35 keeps 2 NAND2x1, 2 NOR2x1,
+2 INVx1, 1 XOR2x1 and 1 SDFHx1, and the other 62 clusters keep all nine of
+theirs. runs/spares_1.2.rst lists every cluster.
+
+The change costs six masks. A layer-by-layer comparison of the two GDS files
+(``make eco-masks``) finds these changed and the other 43 layers equal:
+
+========== ====== ========== ==============================================
+Layer      GDS    XOR (um2)  Why it changed
+========== ====== ========== ==============================================
+V1         21/0   0.0029     the spare's and the gate's pins are on M1, and
+                             each new or moved connection reaches them
+                             through V1
+M2         20/0   0.0916     new wires on M2, the first routing layer
+V2         25/0   0.0081     turns between M2 and M3
+M3         30/0   0.0467     new wires on M3, and the tie net's M3 wire,
+                             which moved one track to make room
+V3         35/0   0.0013     base_move passes over the spare on M4, and its
+                             new branch drops from there. The tie net's
+                             via to M4 moved with its M3 wire
+M4         40/0   0.0009     the tie net's M4 wire starts 36 nm further left
+========== ====== ========== ==============================================
+
+M1 and every layer from V4 up are unchanged, the supply straps and mesh on
+M5 to M9 among them. base_move could also have been reached on M2 and M3
+from the pin of the gate that it already feeds, 3 um away, which would have
+left V3 and M4 alone. The router took the M4 wire above the spare. Limiting
+the change's global routes to M2 and M3 sent the new net up to M5, and
+limiting the router to M3 rerouted thousands of nets, so neither was kept.
+
+The views of release 1.2 compare with those of release 1.1 as follows:
+
+=================== ==============================================================
+View                Against release 1.1
+=================== ==============================================================
+``dse.lef``         unchanged, byte for byte
+``dse_func.sdc``,   unchanged, byte for byte
+``dse_shift.sdc``
+``dse.gds``         changed on the six layers above
+``dse.v``           one spare's connections and one new net
+``dse.spef``        the five rerouted nets
+``dse_SS.lib``,     the same ports and arcs. Values moved by at most 0.08 ps
+``dse_TT.lib``,     at SS, 0.06 ps at TT and 0.04 ps at FF with the five
+``dse_FF.lib``      nets' extracted wires, and the FF view indexes some
+                    tables differently
+=================== ==============================================================
+
+Against the block's own port timing (``make liberty-ports``), the views of
+release 1.2 give the figures of release 1.1: 9 ports where the view is
+stricter at SS, by up to 10.3 ps, and 44 at FF, by up to 7.8 ps, and none
+where it is looser.
+
+The sign-off figures of the block did not move: setup +46.7 ps at SS, hold
++2.2 ps at FF and +10.8 ps at SS, port register skew 38.3 ps, 65.32 mW on
+the workload at TT and 0.59% and 0.54% of drop are those of release 1.1.
