@@ -21,6 +21,36 @@ set_routing_layers -signal ${signal_layer_bottom}-${signal_layer_top} -clock $cl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Note every V3 cut of release 1.1
+# The change keeps off V3 (see the blockage below), and each cut that is
+# there already keeps room to stay where it is.
+set m3 [[ord::get_db_tech] findLayer M3]
+set v3_cuts {}
+proc via_from {via layer} {
+    return [expr {$via ne "NULL" && [$via getBottomLayer] eq $layer}]
+}
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $shape_iterator begin $wire
+        while {[$shape_iterator next $shape]} {
+            if {[$shape isVia] && ([via_from [$shape getTechVia] $m3] || [via_from [$shape getVia] $m3])} {
+                lappend v3_cuts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    foreach special_wire [$net getSWires] {
+        foreach box [$special_wire getWires] {
+            if {[$box isVia] && ([via_from [$box getTechVia] $m3] || [via_from [$box getBlockVia] $m3])} {
+                lappend v3_cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+puts "eco: [llength $v3_cuts] V3 cuts in release 1.1"
+
 # Read an instance name without the escapes of its brackets
 proc plain_name {inst} {
     return [string map {\\ {}} [$inst getName]]
@@ -138,6 +168,112 @@ foreach pin {A1 A2 B1 B2} {
 puts [format "eco: %s, %.1f um from %s, takes the push condition" [$spare getName] \
     [expr {double($spare_distance) / $dbu}] [$next_state_gate getName]]
 
+# Rewrite a net's wire without its V1 cuts on some pins
+# The tie's wire has a V1 cut on each spare input that leaves it. Those cuts
+# would touch the inputs' new nets, and the router would then reroute the
+# whole tie around the spare, its V3 cuts and M4 wire included. Without the
+# cuts, the rest of the tie stays as it was. The router wrote every path of
+# the wire on its own, so a path is dropped whole.
+proc drop_pin_cuts {net boxes} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set paths {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        } elseif {$opcode == $::odb::dbWireDecoder_PATH} {
+            lappend paths [list [list path [$decoder getLayer] [$decoder getWireType]]]
+            continue
+        } elseif {[llength $paths] == 0} {
+            error "eco: wire of [$net getName] does not start with a path"
+        } elseif {$opcode == $::odb::dbWireDecoder_POINT} {
+            set step [list point {*}[$decoder getPoint]]
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            set step [list tech_via [$decoder getTechVia]]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            set step [list via [$decoder getVia]]
+        } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+            set step [list rect {*}[$decoder getRect]]
+        } else {
+            error "eco: wire of [$net getName] has opcode $opcode, which the rewrite does not keep"
+        }
+        lset paths end [linsert [lindex $paths end] end $step]
+    }
+
+    # Drop the lone V1 cuts on the pins
+    set kept {}
+    set dropped 0
+    foreach path $paths {
+        lassign [lindex $path 1] kind x y
+        set on_pin 0
+        if {[[lindex $path 0 1] getName] eq "M1" && [llength $path] == 3 && $kind eq "point"
+                && [lindex $path 2 0] eq "tech_via"} {
+            foreach box $boxes {
+                lassign $box x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    set on_pin 1
+                }
+            }
+        }
+        if {$on_pin} {
+            incr dropped
+        } else {
+            lappend kept $path
+        }
+    }
+    if {$dropped != [llength $boxes]} {
+        error "eco: found $dropped V1 cuts of [$net getName] on [llength $boxes] pins"
+    }
+
+    # Write the wire again
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach path $kept {
+        foreach step $path {
+            switch [lindex $step 0] {
+                path { $encoder newPath [lindex $step 1] [lindex $step 2] }
+                point { $encoder addPoint [lindex $step 1] [lindex $step 2] }
+                tech_via { $encoder addTechVia [lindex $step 1] }
+                via { $encoder addVia [lindex $step 1] }
+                rect { $encoder addRect {*}[lrange $step 1 4] }
+            }
+        }
+    }
+    $encoder end
+    return $dropped
+}
+
+# Report the worst paths through some nets
+# Setup at the slow corner and hold at the fast one, with the parasitics
+# read last. The paths go to the stage's report file as well.
+proc net_slacks {when nets report} {
+    global corner_slow corner_fast
+    foreach net $nets {
+        set name [$net getName]
+        set figures {}
+        foreach {delay corner} [list max $corner_slow min $corner_fast] {
+            set paths [find_timing_paths -through [get_nets $name] -path_delay $delay -scenes $corner]
+            if {[llength $paths] == 0} {
+                error "eco: no $delay path through $name at $corner"
+            }
+            lappend figures [format %.1f [get_property [lindex $paths 0] slack]]
+            set handle [open $report a]
+            puts $handle "$when, $delay paths through $name at $corner"
+            close $handle
+            report_checks -through [get_nets $name] -path_delay $delay -scenes $corner -format full_clock_expanded >> $report
+        }
+        puts "eco: $when, worst path through $name: setup [lindex $figures 0] ps at $corner_slow, hold [lindex $figures 1] ps at $corner_fast"
+    }
+}
+
+# Time the nets that the change taps on release 1.1
+read_spef [file rootname $start_db].spef
+set path_report $out_dir/paths.rpt
+file delete $path_report
+net_slacks "release 1.1" [list $set_net {*}$push_factors] $path_report
+
 # Rewire in metal
 # No cell is added, removed, moved or resized. The nets whose pins change
 # keep their wires and get new routing guides. The router then rips up only
@@ -150,6 +286,11 @@ unset_dont_touch [get_cells [$spare getName]]
 unset_dont_touch [get_nets [$tie_net getName]]
 set push_net [odb::dbNet_create $block eco_uncorrectable_set]
 set changed_nets [list $tie_net $set_net $push_net {*}$push_factors]
+set pin_boxes [lmap pin {A1 A2} {
+    set box [[$spare findITerm $pin] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+puts "eco: dropped [drop_pin_cuts $tie_net $pin_boxes] V1 cuts of [$tie_net getName] on A1 and A2"
 foreach {pin net} [list A1 [lindex $push_factors 0] A2 [lindex $push_factors 1]] {
     set iterm [$spare findITerm $pin]
     $iterm disconnect
@@ -168,12 +309,74 @@ global_connect
 check_supply_pins eco
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
+# Keep new cuts off V3 near the change
+# Left free, the router reached base_move's M4 wire above the spare through
+# a new V3 cut, which costs the V3 and M4 masks. A blockage on V3 over the
+# spare, the gate and 10 um round them keeps the new connections on M2 and
+# M3. It has a hole at each cut of release 1.1, as large as the via and the
+# cut spacing of 34 nm, so that a cut can stay but cannot move.
+set v3 [[ord::get_db_tech] findLayer V3]
+set window_margin [expr {10 * $dbu}]
+set spare_box [$spare getBBox]
+set window_x1 [expr {min([$spare_box xMin], [$gate_box xMin]) - $window_margin}]
+set window_y1 [expr {min([$spare_box yMin], [$gate_box yMin]) - $window_margin}]
+set window_x2 [expr {max([$spare_box xMax], [$gate_box xMax]) + $window_margin}]
+set window_y2 [expr {max([$spare_box yMax], [$gate_box yMax]) + $window_margin}]
+set cut_spacing [expr {round(0.034 * $dbu)}]
+set holes {}
+foreach cut $v3_cuts {
+    lassign $cut x1 y1 x2 y2
+    set x1 [expr {$x1 - $cut_spacing}]
+    set y1 [expr {$y1 - $cut_spacing}]
+    set x2 [expr {$x2 + $cut_spacing}]
+    set y2 [expr {$y2 + $cut_spacing}]
+    if {$x2 > $window_x1 && $x1 < $window_x2 && $y2 > $window_y1 && $y1 < $window_y2} {
+        lappend holes [list $x1 $y1 $x2 $y2]
+    }
+}
+
+# Cover the window band by band between the holes' edges
+set edges [list $window_y1 $window_y2]
+foreach hole $holes {
+    lassign $hole x1 y1 x2 y2
+    lappend edges [expr {max($y1, $window_y1)}] [expr {min($y2, $window_y2)}]
+}
+set edges [lsort -integer -unique $edges]
+set blockages {}
+foreach band_low [lrange $edges 0 end-1] band_high [lrange $edges 1 end] {
+    set spans {}
+    foreach hole $holes {
+        lassign $hole x1 y1 x2 y2
+        if {$y1 < $band_high && $y2 > $band_low} {
+            lappend spans [list [expr {max($x1, $window_x1)}] [expr {min($x2, $window_x2)}]]
+        }
+    }
+    set x $window_x1
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span x1 x2
+        if {$x1 > $x} {
+            lappend blockages [odb::dbObstruction_create $block $v3 $x $band_low $x1 $band_high]
+        }
+        set x [expr {max($x, $x2)}]
+    }
+    if {$x < $window_x2} {
+        lappend blockages [odb::dbObstruction_create $block $v3 $x $band_low $window_x2 $band_high]
+    }
+}
+puts [format "eco: V3 blocked over %.1f x %.1f um in %d rectangles, round %d cuts of release 1.1" \
+    [expr {double($window_x2 - $window_x1) / $dbu}] [expr {double($window_y2 - $window_y1) / $dbu}] \
+    [llength $blockages] [llength $holes]]
+
 # Route the changed nets
 detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter $detail_route_iterations \
     -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
 set report [open $out_dir/drc.rpt]
 set drc_count [llength [regexp -all -inline -line {^\s*violation type} [read $report]]]
 close $report
+# Take the blockages off again
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
 set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
 puts "eco: $drc_count routing violations, $antenna_nets antenna violations after routing the changed nets"
 
@@ -186,5 +389,7 @@ puts "eco: saved $out_dir/$design.odb"
 
 # Report the stage
 extract_for_timing $out_dir $constraints
+net_slacks "release 1.2" [list $push_net {*}$push_factors] $path_report
 report_stage eco_metal $out_dir $block $start_time [list drc $drc_count antenna $antenna_nets \
+    v3_blockages [llength $blockages] \
     spare [$spare getName] changed_nets [llength $changed_nets]]
