@@ -38,6 +38,7 @@ help:
 	@echo "make eco-views        hand-off views of release 1.2"
 	@echo "make eco-masks        GDS layers that differ between releases 1.1 and 1.2"
 	@echo "make eco-spares       spare cells used and free, by cluster"
+	@echo "make eco-view-diff    hand-off views of release 1.2 against those of release 1.1"
 	@echo "make eco-source       release 1.1 with eco/irq_uncorrectable.patch against this checkout"
 	@echo "make test-masks-bad   mask list on planted changes and broken files"
 	@echo "make signoff          release 1.2 to GDS, the sign-off command and the project checks"

@@ -121,3 +121,14 @@ eco-spares: eco-layout
 .PHONY: test-masks-bad
 test-masks-bad:
 	MASKS_BAD_DIR=$(ECO_FLOW_DIR)/masks_bad PYTHON_EXE=$(PYTHON_EXE) tests/masks_bad/run.sh $(BASE_FINAL)/dse.gds
+
+# Compare the views of the two releases
+# Release 1.1's views are written by its own make file in its source tree.
+BASE_VIEWS := $(BASE_SOURCE)/build/dse/views
+ECO_VIEW_NAMES := dse.lef dse_func.sdc dse_shift.sdc dse.gds dse.v dse.spef dse_SS.lib dse_TT.lib dse_FF.lib
+.PHONY: views-1.1 eco-view-diff
+views-1.1: start-1.1
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) -C $(BASE_SOURCE) views
+
+eco-view-diff: views-1.1 eco-views
+	$(PYTHON_EXE) scripts/view_diff.py --before $(BASE_VIEWS) --after $(ECO_FLOW_DIR)/views --views $(ECO_VIEW_NAMES)
