@@ -15,7 +15,7 @@ gds = "build/dse/eco_1.2/final/dse.gds"
 [frozen]
 start = "build/release_1.1/source/build/dse/final/dse.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 [[mode]]
 name = "func"
