@@ -510,41 +510,48 @@ Nets rerouted       5: the two inputs, the old set term ``_019144_``, the
                     tie net and the new net
 =================== ========================================================
 
-The new path to the status bit has 221 ps of setup slack at SS and 93 ps of
-hold slack at FF, and the paths through the two tapped nets lost less than
-1 ps.
+The new path to the status bit has 220.3 ps of setup slack at SS and 93.0 ps
+of hold slack at FF. The worst paths through the two tapped nets moved by
+less than 1 ps of setup and gained hold slack (the metal stage's timing with
+the extracted wires, runs/release_1.2.rst).
 
 Of the 567 spare cells, 566 are left: cluster 35 keeps 2 NAND2x1, 2 NOR2x1,
 2 INVx1, 1 XOR2x1 and 1 SDFHx1, and the other 62 clusters keep all nine of
 theirs. runs/spares_1.2.rst lists every cluster.
 
-The change costs six masks. A layer-by-layer comparison of the two GDS files
-(``make eco-masks``) finds these changed and the other 43 layers equal:
+The change costs four masks. A layer-by-layer comparison of the two GDS files
+(``make eco-masks``) finds these changed and the other 45 layers equal:
 
 ========== ====== ========== ==============================================
 Layer      GDS    XOR (um2)  Why it changed
 ========== ====== ========== ==============================================
-V1         21/0   0.0029     the spare's and the gate's pins are on M1, and
-                             each new or moved connection reaches them
-                             through V1
-M2         20/0   0.0916     new wires on M2, the first routing layer
-V2         25/0   0.0081     turns between M2 and M3
-M3         30/0   0.0467     new wires on M3, and the tie net's M3 wire,
-                             which moved one track to make room
-V3         35/0   0.0013     base_move passes over the spare on M4, and its
-                             new branch drops from there. The tie net's
-                             via to M4 moved with its M3 wire
-M4         40/0   0.0009     the tie net's M4 wire starts 36 nm further left
+V1         21/0   0.0016     the spare's and the gate's pins are on M1. Each
+                             new connection reaches them through V1, and the
+                             tie's cuts on the two spare inputs are gone
+M2         20/0   0.0984     new wires on M2, the lowest routing layer
+V2         25/0   0.0045     turns between M2 and M3
+M3         30/0   0.0382     new wires on M3, and the old set term's stub
+                             to the gate, which is gone
 ========== ====== ========== ==============================================
 
-M1 and every layer from V4 up are unchanged, the supply straps and mesh on
-M5 to M9 among them. base_move could also have been reached on M2 and M3
-from the pin of the gate that it already feeds, 3 um away, which would have
-left V3 and M4 alone. The router took the M4 wire above the spare. Limiting
-the change's global routes to M2 and M3 sent the new net up to M5, and
-limiting the router to M3 rerouted thousands of nets, so neither was kept.
+M1 and every layer from V3 up are unchanged, the supply straps and mesh on
+M5 to M9 among them. The change cannot do with fewer. The pins are on M1,
+which the router does not use between cells, so each connection needs V1.
+M2 runs along the rows and M3 across them. The new net and base_move's new
+branch each join pins in two rows, so they need M2, M3 and V2 between them.
 
-The views of release 1.2 compare with those of release 1.1 as follows:
+Two steps of the metal stage keep the change on these four layers. The tie
+net's wire loses only its V1 cuts on the spare's inputs, so the router does
+not reroute the rest of the tie. A blockage on V3 over the spare and the
+gate, with a hole at every existing cut, keeps base_move's new branch on M2
+and M3, from the net's pin on ``_060593_``, an AND2 in the row above the
+spare. Without these steps the router dropped the branch from the net's M4
+wire over the spare and moved the tie's M4 wire and V3 cuts, which cost V3
+and M4 as well.
+
+``make eco-view-diff`` writes both releases' views and compares them file by
+file, and the timing views table by table. The views of release 1.2 compare
+with those of release 1.1 as follows:
 
 =================== ==============================================================
 View                Against release 1.1
@@ -552,13 +559,13 @@ View                Against release 1.1
 ``dse.lef``         unchanged, byte for byte
 ``dse_func.sdc``,   unchanged, byte for byte
 ``dse_shift.sdc``
-``dse.gds``         changed on the six layers above
+``dse.gds``         changed on the four layers above
 ``dse.v``           one spare's connections and one new net
 ``dse.spef``        the five rerouted nets
-``dse_SS.lib``,     the same ports and arcs. Values moved by at most 0.08 ps
-``dse_TT.lib``,     at SS, 0.06 ps at TT and 0.04 ps at FF with the five
-``dse_FF.lib``      nets' extracted wires, and the FF view indexes some
-                    tables differently
+``dse_SS.lib``,     the same pins, arcs and pin attributes. Table values
+``dse_TT.lib``,     moved by at most 0.25 ps at SS, 0.17 ps at TT and 0.11 ps
+``dse_FF.lib``      at FF with the five nets' extracted wires, and the FF
+                    view indexes one of its 9,356 tables differently
 =================== ==============================================================
 
 Against the block's own port timing (``make liberty-ports``), the views of
@@ -566,6 +573,9 @@ release 1.2 give the figures of release 1.1: 9 ports where the view is
 stricter at SS, by up to 10.3 ps, and 44 at FF, by up to 7.8 ps, and none
 where it is looser.
 
-The sign-off figures of the block did not move: setup +46.7 ps at SS, hold
-+2.2 ps at FF and +10.8 ps at SS, port register skew 38.3 ps, 65.32 mW on
-the workload at TT and 0.59% and 0.54% of drop are those of release 1.1.
+The sign-off figures of the block did not move. The record run of release
+1.2 (``make signoff`` from a clean checkout of commit 87317d0) gave release
+1.1's setup of +46.7 ps at SS, hold of +2.2 ps at FF and +10.8 ps at SS, port
+register skew of 38.3 ps, 65.32 mW on the workload at TT and 0.59% and 0.54%
+of drop. The views and port figures above are from the working build of
+commit 2798911, whose final layout is the record run's.

@@ -30,4 +30,7 @@ cdae04b    routed       -23.2 f   -23.2 f   +2.0 f   0        0          56630 1
 92d82e3    synthesis    --        --        --       --       --         48879 14765    recovery_1.1.rst
 cb51a9c    routed       +43.8     0.0       +2.2     0        0          56225 16708    recovery_1.1.rst
 a930ddc    release      +46.7     0.0       +2.2     0        0          56335 16710    release_1.1.rst
+1acfea3    metal ECO    +46.7     0.0       +2.2     0        0          56335 16710    release_1.2.rst
+b53abac    routed       +32.1 f   0.0 f     +2.4 f   0        0          56109 16708    release_1.2.rst
+87317d0    metal ECO    +46.7     0.0       +2.2     0        0          56335 16710    release_1.2.rst
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================

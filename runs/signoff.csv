@@ -12,8 +12,8 @@ dse,excepted_endpoints,0
 dse,exceptions,2
 dse,hold_slack_ns,0.002186
 dse,period_ns,0.941
-dse,power_mw,65.3197
+dse,power_mw,65.32
 dse,setup_slack_ns,0.046694
-dse,synth_cells,48869
+dse,synth_cells,48917
 dse,timed_endpoints,59680
-dse,wire_length_um,601215
+dse,wire_length_um,601222
