@@ -2,9 +2,9 @@ Release 1.2
 ===========
 
 Release 1.2 of ``dse`` changes one function, made in metal on the release
-1.1 layout with one of its spare cells. No cell was added, moved or resized,
-the change costs four masks (V1, M2, V2 and M3), and the block signs off with
-the figures of release 1.1.
+1.1 layout with one of its spare cells. No cell was added, removed, moved or
+resized, the change costs four masks (V1, M2, V2 and M3), and the block
+signs off with the figures of release 1.1.
 
 The change
 ----------
@@ -293,9 +293,24 @@ signed off.
 Release run
 -----------
 
-The release run is made in the record run's checkout, brought to the commit
-that adds this record, with ``signoff run signoff/dse.toml --release --out
-build/signoff/release``. Its verdict is added here once it has ended.
+The record run's checkout was brought to commit c319f29, which adds this
+record, runs/signoff.csv and the picture, and changes no input of the
+layout: ``make eco-layout eco-views`` there found every stage's inputs
+unchanged and ran none again, and release 1.1's final DEF still matched its
+record. ``signoff run signoff/dse.toml --release --out build/signoff/release``
+then took 36 minutes and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       18 of 18 items passed, 712 s
+    PASS  slack        36 of 36 items passed, 470 s
+    PASS  drc          3 of 3 items passed, 1836 s
+    PASS  faults       2 of 2 items passed, 244 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dse: 31 passed; not applicable: antenna, rebuilt, levels
+
+Nothing was pending. Antenna is not applicable because the kit has no
+antenna rules, rebuilt because no view is listed to rebuild, and levels
+because the block has no hardened partition.
 
 Not run
 -------

@@ -22,7 +22,8 @@ The 1.2 column is from the run `signoff run signoff/dse.toml --record` that
 `make signoff SIGNOFF_FLAGS=--record` made from a clean checkout of commit
 87317d0 with an empty build/ and HOME, in 74 minutes (SIGNOFF PASS dse: 30
 passed; not applicable: antenna, rebuilt, levels, record), recorded in
-`runs/signoff.csv`. The release run is in the section Release 1.2 below.
+`runs/signoff.csv`, and the release run at commit c319f29 in the same
+checkout (section Release 1.2 below).
 The 1.1 column is release 1.1 (commit 56472f9, runs/release_1.1.rst). Rows
 marked *own* come from the project's own checks on the same layout, and
 *bench* rows from the testbench's FIGURE lines in the same run.
@@ -58,9 +59,13 @@ marked *own* come from the project's own checks on the same layout, and
 
 ## Release 1.2
 
-Release 1.2 is the commit that brings the record run above into
-`runs/signoff.csv`. The sign-off command's release run is made from the same
-checkout at that commit, and runs/release_1.2.rst gives its verdict.
+Release 1.2 is commit c319f29, which brings the record run above into
+`runs/signoff.csv` and changes no input of the layout. The release run,
+`signoff run signoff/dse.toml --release` in the record run's checkout at that
+commit, took 36 minutes and ended `SIGNOFF PASS dse: 31 passed; not
+applicable: antenna, rebuilt, levels`, with nothing pending, the frozen check
+applied (18 of 18 items) and the record compared (20 of 20 items)
+(runs/release_1.2.rst).
 
 It changes one function. IRQ_STATUS.UNCORRECTABLE is now set for every
 uncorrectable line as BASE_LINE moves past it, whether the log takes the line
