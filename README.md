@@ -23,8 +23,7 @@ The 1.2 column is from the run `signoff run signoff/dse.toml --record` that
 87317d0 with an empty build/ and HOME, in 74 minutes (SIGNOFF PASS dse: 30
 passed; not applicable: antenna, rebuilt, levels, record), recorded in
 `runs/signoff.csv`, and the release run at commit c319f29 in the same
-checkout (section Release 1.2 below).
-The 1.1 column is release 1.1 (commit 56472f9, runs/release_1.1.rst). Rows
+checkout (section Release 1.2 below). The 1.1 column is release 1.1 (commit 56472f9, runs/release_1.1.rst). Rows
 marked *own* come from the project's own checks on the same layout, and
 *bench* rows from the testbench's FIGURE lines in the same run.
 
@@ -90,9 +89,9 @@ not a new run of the full flow:
   release 1.1's (`[frozen]` in signoff/dse.toml).
 * The change costs four masks, V1, M2, V2 and M3 (`make eco-masks`), the
   fewest that its connections allow, and leaves M1 and every layer from V3
-  up as they were. The LEF and both
-  constraint views are unchanged. doc/integration.rst (Changes in release
-  1.2) lists the spare used and those left, the masks and the views.
+  up as they were. The LEF and both constraint views are unchanged.
+  doc/integration.rst (Changes in release 1.2) lists the spare used and
+  those left, the masks and the views.
 
 The full flow still runs on the 1.2 RTL, as a later all-layer build would
 take it: CI runs it through placement, and `make ci-flow layout` routed it
