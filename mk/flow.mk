@@ -11,16 +11,18 @@ PICTURE_RUN ?= timeout 600 openroad -no_init -gui -exit
 
 FLOW_DIR ?= build/dse
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
-FLOW_SDC ?= constraints/dse_func.sdc
+FLOW_SDC ?= constraints/dse_1200_func.sdc
+# A grade's constraints read the common functional file
+FLOW_SDC_COMMON := constraints/dse_func.sdc
 
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 PLACE_DIR := $(FLOW_DIR)/place
 
-FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) flow/config.tcl flow/setup.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_COMMON) flow/config.tcl flow/setup.tcl flow/floorplan.tcl \
     flow/scan.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_INPUTS := $(FLOORPLAN_DIR)/dse.odb $(FLOW_SDC) flow/config.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/place.tcl
+PLACE_INPUTS := $(FLOORPLAN_DIR)/dse.odb $(FLOW_SDC) $(FLOW_SDC_COMMON) flow/config.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/place.tcl
 
-.PHONY: synth-fresh floorplan place ir power-sources check-power-sources picture check-floorplan test-floorplan-bad ci-flow flow-inputs-changed
+.PHONY: path-classes synth-fresh floorplan place ir power-sources check-power-sources picture check-floorplan test-floorplan-bad ci-flow flow-inputs-changed
 
 # Hash a stage's inputs
 # The hash file is rewritten only when the content of an input or the command
@@ -97,6 +99,17 @@ check-power-sources: $(PLACE_DIR)/ir.rpt
 	@cmp -s $(PLACE_DIR)/power_sources.toml signoff/dse_power.toml || \
 	    { echo "flow: signoff/dse_power.toml differs from the placed grid's feed points (make power-sources)"; exit 1; }
 	@echo "flow: signoff/dse_power.toml matches the placed grid"
+
+# Setup misses of the placed layout by path class
+# The table goes to $(FLOW_DIR)/path_classes/classes.rst, every failing
+# endpoint to endpoints.txt and each class's worst path to worst_by_class.rpt.
+path-classes: SHELL := /bin/bash
+path-classes: .SHELLFLAGS := -o pipefail -ec
+path-classes: $(PLACE_DIR)/dse.odb
+	@mkdir -p $(FLOW_DIR)/path_classes
+	LAYOUT_DB=$(PLACE_DIR)/dse.odb DSE_SDC=$(FLOW_SDC) STAGE_DIR=$(FLOW_DIR)/path_classes \
+	    $(PNR_RUN) flow/path_classes.tcl 2>&1 | tee $(FLOW_DIR)/path_classes/path_classes.log | grep "^path_classes:"
+	@test -s $(FLOW_DIR)/path_classes/classes.rst || { echo "flow: no path class table"; exit 1; }
 
 # Picture of the placed layout
 picture: $(PLACE_DIR)/dse.png

@@ -6,7 +6,7 @@ include tools/tools.mk
 endif
 
 FLOW_DIR ?= build/dse
-LAYOUT_SDC ?= constraints/dse_func.sdc
+LAYOUT_SDC ?= constraints/dse_1200_func.sdc
 PYTHON_EXE ?= python3
 VIEW_CORNERS ?= SS TT FF
 
@@ -18,7 +18,7 @@ FINAL_DIR ?= $(FLOW_DIR)/final
 VIEWS_DIR ?= $(FLOW_DIR)/views
 LAYOUT_NOTES := $(FLOW_DIR)/route_notes.txt
 
-LAYOUT_SETTINGS := flow/config.tcl flow/setup.tcl flow/config_layout.tcl flow/extract.tcl tools/layout_options.tcl
+LAYOUT_SETTINGS := constraints/dse_func.sdc flow/config.tcl flow/setup.tcl flow/config_layout.tcl flow/extract.tcl tools/layout_options.tcl
 CTS_INPUTS := $(PLACED_DB) $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/cts.tcl flow/scan.tcl flow/spares.tcl flow/clock_branches.tcl
 ROUTE_INPUTS := $(CTS_DIR)/dse.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/route.tcl
 ECO_INPUTS := $(ROUTE_DIR)/dse.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/eco.tcl

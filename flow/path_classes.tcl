@@ -1,0 +1,113 @@
+# Setup misses of a placed layout for dse, by path class
+
+source flow/setup.tcl
+
+set layout [stage_input LAYOUT_DB $build_root/place/$design.odb]
+set constraints [stage_input DSE_SDC constraints/dse_1200_func.sdc]
+set out_dir [stage_input STAGE_DIR $build_root/path_classes]
+file mkdir $out_dir
+set_thread_count 4
+
+# Time the placed layout as the placement stage does
+# Ideal clocks, the slow corner, and wires estimated from the placement.
+read_views $corner_slow
+read_db $layout
+read_constraints $constraints
+set_parasitics
+estimate_parasitics -placement
+
+# Name the class of a path
+# The classes follow the timing budget of the plan: ports first by their
+# group, then the unit that holds the endpoint, then the startpoint's.
+proc path_class {start end end_clock} {
+    if {$end_clock eq "cfg_clk" || [string match cfg_* $start] || [string match cfg_* $end]} {
+        return cfg
+    }
+    if {[string match snp_* $start]} {
+        return snoop
+    }
+    if {[string match rr_* $start]} {
+        return read_return
+    }
+    if {[string match wd_* $start] || [string match wd_* $end]} {
+        return write_data
+    }
+    if {[string match cmd_* $start] || [string match cmd_* $end] || $start eq "rst_n"} {
+        return command
+    }
+    foreach name [list $end $start] {
+        if {[string match *u_macro* $name]} {
+            return line_buffer_macro
+        }
+    }
+    foreach {pattern class} {*u_reencode* reencoder *u_decode* decode_lane *u_line_buffer* line_buffer
+                             *u_ingress* ingress *u_sequencer* sequencer *u_control* control} {
+        if {[string match $pattern $end]} {
+            return $class
+        }
+    }
+    return other
+}
+
+proc pin_or_port {name} {
+    set port [get_ports -quiet $name]
+    if {[llength $port] > 0} {
+        return $port
+    }
+    return [get_pins $name]
+}
+
+# Collect the worst path of each failing endpoint
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+set classes [dict create]
+set worst [dict create]
+set total 0
+set listing [open $out_dir/endpoints.txt w]
+foreach path $paths {
+    set start_pin [get_property $path startpoint]
+    set end_pin [get_property $path endpoint]
+    set start [get_full_name $start_pin]
+    set end [get_full_name $end_pin]
+    set end_clock [get_name [get_property $path endpoint_clock]]
+    set slack [get_property $path slack]
+    set class [path_class $start $end $end_clock]
+    dict update classes $class entry {
+        if {![info exists entry]} {
+            set entry [list 0 0.0 0.0]
+        }
+        lassign $entry count tns wns
+        set entry [list [expr {$count + 1}] [expr {$tns + $slack}] [expr {min($wns, $slack)}]]
+    }
+    if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+        dict set worst $class [list $slack $start $end]
+    }
+    puts $listing [format "%-18s %8.1f  %s -> %s" $class $slack $start $end]
+    incr total
+}
+close $listing
+
+# Write the table and each class's worst path
+set table [open $out_dir/classes.rst w]
+puts $table [format "%-18s %9s %10s %9s  %s" Class Endpoints "TNS (ps)" "WNS (ps)" "Worst path"]
+set order [lsort -command {apply {{a b} {
+    upvar classes classes
+    expr {[lindex [dict get $classes $a] 2] < [lindex [dict get $classes $b] 2] ? -1 : 1}
+}}} [dict keys $classes]]
+foreach class $order {
+    lassign [dict get $classes $class] count tns wns
+    lassign [dict get $worst $class] slack start end
+    puts $table [format "%-18s %9d %10.1f %9.1f  %s -> %s" $class $count $tns $wns $start $end]
+    puts [format "path_classes: %s %d endpoints, TNS %.1f ps, WNS %.1f ps" $class $count $tns $wns]
+}
+close $table
+set report [open $out_dir/worst_by_class.rpt w]
+foreach class $order {
+    lassign [dict get $worst $class] slack start end
+    puts $report "=== $class"
+    with_output_to_variable text {
+        report_checks -path_delay max -from [pin_or_port $start] -to [pin_or_port $end] -fields {fanout} -digits 1
+    }
+    puts $report $text
+}
+close $report
+puts [format "path_classes: %d failing endpoints, worst setup slack %.1f ps" $total [worst_slack -max]]
