@@ -81,7 +81,8 @@ if {[llength $gates] > 0} {
 set_dont_touch [get_cells u_datapath.g_lane*.u_reencode]
 
 # Read functional constraints
-read_sdc -read_dir /opt/signoff constraints/dse_func.sdc
+# make names the grade's file, which reads the common one from its own folder.
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Synthesize
 puts "synth: building with $env(SYNTH_THREADS) threads"

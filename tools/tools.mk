@@ -27,6 +27,7 @@ SYNTH_DIR ?= build/dse/synth
 # Read packages ahead of the modules that import them
 SYNTH_RTL ?= $(sort $(filter %_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 SYNTH_THREADS ?= 4
+SYNTH_SDC ?= constraints/dse_1200_func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/dse.v
 
 # Set equivalence inputs
@@ -45,12 +46,12 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST) eqcheck eqcheck-synth eqcheck-final: SHELL := /bin/bash
 $(SYNTH_NETLIST) eqcheck eqcheck-synth eqcheck-final: .SHELLFLAGS := -o pipefail -ec
 
-$(SYNTH_NETLIST): tools/synth.tcl constraints/dse_func.sdc $(SYNTH_RTL) $(PLATFORM_READY)
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) constraints/dse_func.sdc $(SYNTH_RTL) $(PLATFORM_READY)
 	@test -n "$(FLOW_HOME)" || { echo "synth: FLOW_HOME is not set"; exit 1; }
 	@test -n "$(SYNTH_RTL)" || { echo "synth: no RTL in rtl/"; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(SYNTH_PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(SYNTH_RTL)" \
+	SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(SYNTH_PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SYNTH_SDC) SYNTH_RTL="$(SYNTH_RTL)" \
 	    $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@test -s $@ || { echo "synth: no netlist written"; exit 1; }
 	@cat $(SYNTH_DIR)/summary.txt
