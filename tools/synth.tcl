@@ -80,6 +80,13 @@ if {[llength $gates] > 0} {
 # on the synthesized netlist (runs/equivalence_points.rst).
 set_dont_touch [get_cells u_datapath.g_lane*.u_reencode]
 
+# Count the on-chip variation derate
+# The constraints lengthen late cell and wire delays by 5%, which the layout
+# estimate of synthesis leaves out unless it is named here. At 833 ps the
+# syndrome sums of the decode lanes, mapped to chains of full adders by the
+# estimate without it, missed by 40 ps at placement (runs/speed_1200.rst).
+set_layout_estimate -figures {derate 0.05}
+
 # Read functional constraints
 # make names the grade's file, which reads the common one from its own folder.
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
