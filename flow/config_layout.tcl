@@ -42,16 +42,19 @@ set macro_clock_lead_levels 3
 # the port reference register to the late edge at the capturing register.
 # The two are 35 ps apart at SS and 19 ps at FF for registers at the mean
 # arrival, more than the port buffer and its wire leave after the hold time
-# and uncertainty. The gate of these registers therefore takes its clock where
-# they lead the mean by 45 ps at SS on the estimated tree, and the routed tree
-# gives back about 10 ps of that. Port registers must stay within 47 ps of
-# the mean at sign-off. With a branch 43 ps ahead on the estimated tree, the
-# earliest register read 49.8 ps ahead on the estimate and 47.7 ps at
-# sign-off, so no register may be more than 42 ps ahead on the estimate, and
-# slower buffer sizes are tried to come nearer the lead within that.
+# and uncertainty. The gate of these registers therefore takes its clock
+# ahead of the mean, as far as the port register skew bar allows: 5% of the
+# core period at SS. The routed tree gives back about 10 ps of the lead on
+# the estimated tree. At 941 ps a branch 43 ps ahead on the estimate put the
+# earliest register 49.8 ps ahead on the estimate and 47.7 ps at sign-off,
+# against the bar of 47.05 ps, so the limit on the estimate keeps 5 ps below
+# the bar and the lead aimed at 2 ps below it (45 and 42 ps at 941 ps, 39.65
+# and 36.65 ps at 833 ps). Slower buffer sizes are tried to come nearer the
+# lead within the limit. The clock tree stage sets both from the period.
+set port_skew_share 0.05
 set early_branch_ports {rr_valid rr_tag[*] rr_data[*]}
-set early_branch_lead 45
-set early_branch_limit 42
+set early_branch_lead_below_bar 2
+set early_branch_limit_below_bar 5
 set early_branch_buffer {BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set early_branch_reach 150
 

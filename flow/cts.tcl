@@ -177,6 +177,12 @@ puts [format "cts: cfg_clk delayed by %d buffers, mean arrival %.1f ps against %
     $added [mean_clock_arrival cfg_clk $corner_slow] $core_mean]
 
 # Clock the read-return registers early
+# The lead and its limit follow the port register skew bar of the period.
+set port_skew_bar [expr {$port_skew_share * [get_property [get_clocks clk] period]}]
+set early_branch_lead [expr {$port_skew_bar - $early_branch_lead_below_bar}]
+set early_branch_limit [expr {$port_skew_bar - $early_branch_limit_below_bar}]
+puts [format "cts: read-return branch lead %.2f ps, limit %.2f ps, against a port skew bar of %.2f ps" \
+    $early_branch_lead $early_branch_limit $port_skew_bar]
 foreach gate [port_clock_gates $block $early_branch_ports] {
     advance_clock_gate $block $gate clk $early_branch_lead $early_branch_limit $early_branch_buffer $early_branch_reach
 }

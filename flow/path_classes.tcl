@@ -110,4 +110,24 @@ foreach class $order {
     puts $report $text
 }
 close $report
+
+# Write the worst setup slack into each decode lane stage
+# A stage is named by the registers that it loads, stageN_* in every lane.
+set stages [dict create]
+foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    if {![regexp {u_decode\.(stage[0-9]+)_} $name -> stage]} {
+        continue
+    }
+    set slack [get_property $pin slack_max]
+    if {![dict exists $stages $stage] || $slack < [dict get $stages $stage]} {
+        dict set stages $stage $slack
+    }
+}
+set handle [open $out_dir/decode_stages.rst w]
+foreach stage [lsort -dictionary [dict keys $stages]] {
+    puts $handle [format "%-8s %8.1f" $stage [dict get $stages $stage]]
+    puts [format "path_classes: decode %s worst setup slack %.1f ps" $stage [dict get $stages $stage]]
+}
+close $handle
 puts [format "path_classes: %d failing endpoints, worst setup slack %.1f ps" $total [worst_slack -max]]
