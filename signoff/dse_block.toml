@@ -1,0 +1,47 @@
+# What both speed grades of dse share: the layout, macros, scan, allowed
+# structures and planted faults. signoff/dse.toml (1.0625 GHz) and
+# signoff/dse_1200.toml (1.2 GHz) include it with their own limits, design
+# file and functional constraints, and judge the one layout of release 2.0.
+
+related_clocks = [["clk", "cfg_clk"]]
+
+# Release 2.0 is one full-layer layout, built with the 1.2 GHz grade's
+# constraints
+[files]
+synth = "build/dse/synth/dse.v"
+def = "build/dse/final/dse.def"
+gds = "build/dse/final/dse.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["rr_data[640]", "rr_data[641]", "rr_data[642]", "rr_data[643]", "rr_data[644]", "rr_data[645]", "rr_data[646]", "rr_data[647]", "rr_data[648]", "rr_data[649]", "rr_data[650]", "rr_data[651]", "rr_data[652]", "rr_data[653]", "rr_data[654]", "rr_data[655]", "rr_data[656]", "rr_data[657]", "rr_data[658]", "rr_data[659]", "rr_data[660]", "rr_data[661]", "rr_data[662]", "rr_data[663]", "rr_data[664]", "rr_data[665]", "rr_data[666]", "rr_data[667]", "rr_data[668]", "rr_data[669]", "rr_data[670]", "rr_data[671]"]
+reason = "the spare lane's read field holds the spare device's old contents, which the rebuild overwrites without reading"
+
+# The withdrawn macro shape stops the build
+[[fault]]
+name = "withdrawn_macro"
+patch = "tests/faults/withdrawn_macro.patch"
+command = "make synth-fresh"
+says = "fakeram_256x128"
+
+# A line that finds the log full still sets UNCORRECTABLE
+[[fault]]
+name = "irq_old_set_term"
+patch = "tests/faults/irq_old_set_term.patch"
+command = "tests/faults/bench_test.sh log_full"
+says = "found the log full, expected UNCORRECTABLE set"
