@@ -42,4 +42,4 @@ help:
 	@echo "make eco-view-diff    hand-off views of release 1.2 against those of release 1.1"
 	@echo "make eco-source       release 1.1 with eco/irq_uncorrectable.patch against this checkout"
 	@echo "make test-masks-bad   mask list on planted changes and broken files"
-	@echo "make signoff          release 1.2 to GDS, the sign-off command and the project checks"
+	@echo "make signoff          release 2.0 to GDS, sign-off at both grades and the project checks"

@@ -383,8 +383,9 @@ proc check_model {corner ports} {
     # Propagate the clocks so that the arcs count from the clock pins
     # An ideal clock would stand for the clock at the block's registers,
     # and the view's own tree delay would then be taken off at the pin.
-    create_clock -name clk -period 941 [get_ports clk]
-    create_clock -name cfg_clk -period 1882 [get_ports cfg_clk]
+    set periods [view_clock_periods $views_dir $design]
+    create_clock -name clk -period [dict get $periods clk] [get_ports clk]
+    create_clock -name cfg_clk -period [dict get $periods cfg_clk] [get_ports cfg_clk]
     set_propagated_clock [all_clocks]
     set data_inputs [lmap port [all_inputs] { expr {[get_full_name $port] in $clocks ? [continue] : $port} }]
     set_input_delay 0 -clock clk $data_inputs

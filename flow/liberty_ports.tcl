@@ -150,8 +150,9 @@ proc view_session {corner} {
     write_wrapper $views_dir/$design.v $design ${design}_top $out_dir/${design}_top.v
     read_verilog $out_dir/${design}_top.v
     link_design ${design}_top
-    create_clock -name clk -period 941 [get_ports clk]
-    create_clock -name cfg_clk -period 1882 [get_ports cfg_clk]
+    set periods [view_clock_periods $views_dir $design]
+    create_clock -name clk -period [dict get $periods clk] [get_ports clk]
+    create_clock -name cfg_clk -period [dict get $periods cfg_clk] [get_ports cfg_clk]
     set_propagated_clock [all_clocks]
     set_load 10 [all_outputs]
     foreach line [lsearch -all -inline -regexp [constraint_lines {^$}] {^\s*set_timing_derate\s}] {

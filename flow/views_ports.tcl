@@ -81,3 +81,23 @@ proc ports_without_arcs {} {
     }
     return $allowed
 }
+
+# Read the clock periods of the functional constraints view
+# Returns a dictionary from each clock's name to its period in ps. The view
+# checks time the models with the grade's own clocks, as written with the
+# layout. A view without both clocks fails.
+proc view_clock_periods {views_dir module} {
+    set source [open $views_dir/${module}_func.sdc]
+    set text [read $source]
+    close $source
+    set periods {}
+    foreach {-> name period} [regexp -all -inline {create_clock -name (\S+) -period ([0-9.]+)} $text] {
+        dict set periods $name $period
+    }
+    foreach name {clk cfg_clk} {
+        if {![dict exists $periods $name]} {
+            error "views: no period of $name in $views_dir/${module}_func.sdc"
+        }
+    }
+    return $periods
+}

@@ -1,6 +1,9 @@
 # Verification targets
 
-SIGNOFF_CONFIG := signoff/dse.toml
+# The 1.2 GHz grade's configuration is the working one: the layout is built
+# to its constraints. make signoff also judges the layout at 1.0625 GHz.
+SIGNOFF_CONFIG := signoff/dse_1200.toml
+SIGNOFF_CONFIGS := signoff/dse_1200.toml signoff/dse.toml
 
 .PHONY: test lock-check early
 
@@ -12,21 +15,19 @@ test:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early build/dse/place/dse.def
 
-# Rebuild release 1.2 to GDS, then sign off and run the project's checks
-# Release 1.2 is release 1.1's layout, rebuilt from its commit, with the
-# metal change of mk/eco.mk. Synthesis and placement of the 1.2 RTL run too:
-# the RTL checks read that synthesis, and the feed points come from that
-# placement, whose grid is release 1.1's. Every step runs even when an
-# earlier one fails, and the target fails at the end if any did, so one run
-# lists all the work that is left.
-SIGNOFF_OUT ?= build/signoff/dse
-# Flags for the sign-off command, for example --release --record
+# Build release 2.0 to GDS, then sign off at both grades and run the project's checks
+# The layout is built once with the 1.2 GHz grade's constraints, and the
+# sign-off command judges it with each configuration in a run of its own,
+# into build/signoff/NAME. Every step runs even when an earlier one fails,
+# and the target fails at the end if any did, so one run lists all the work
+# that is left.
+SIGNOFF_OUT_ROOT ?= build/signoff
+# Flags for the sign-off command, for example --release or --record, one at a time
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := ci-flow eco-layout eco-views check-power-sources eco-picture
-SIGNOFF_CHECKS := eco-source eco-masks scan-shift xcheck check-floorplan-final check-views equivalence-final
-SIGNOFF_CHECK_VARS := SCAN_NETLIST=build/dse/eco_1.2/final/dse.v SCAN_REFERENCE=build/release_1.1/source/build/dse/place/dse.v \
-    FINAL_DEF=build/dse/eco_1.2/final/dse.def VIEWS_DIR=build/dse/eco_1.2/views VIEW_CHECK_DIR=build/dse/eco_1.2/views_check \
-    EQ_FINAL_NETLIST=build/dse/eco_1.2/final/dse.v
+SIGNOFF_STEPS := ci-flow layout views check-power-sources picture-final
+SIGNOFF_CHECKS := scan-shift xcheck check-floorplan-final check-views equivalence-final
+SIGNOFF_CHECK_VARS := SCAN_NETLIST=build/dse/final/dse.v SCAN_REFERENCE=build/dse/place/dse.v \
+    FINAL_DEF=build/dse/final/dse.def EQ_FINAL_NETLIST=build/dse/final/dse.v
 
 .PHONY: signoff
 signoff:
@@ -35,12 +36,17 @@ signoff:
 	    echo "signoff: make $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	echo "signoff: sign-off command, results in $(SIGNOFF_OUT)"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) | tee build/signoff.log; \
-	[ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed sign-off"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    echo "signoff: sign-off command on $$config, results in $(SIGNOFF_OUT_ROOT)/$$name"; \
+	    signoff run $$config --out $(SIGNOFF_OUT_ROOT)/$$name $(SIGNOFF_FLAGS) | tee build/signoff_$$name.log; \
+	    [ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed sign-off:$$name"; \
+	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	tail -n 1 build/signoff.log
+	for config in $(SIGNOFF_CONFIGS); do \
+	    tail -n 1 build/signoff_$$(basename $$config .toml).log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
