@@ -110,9 +110,7 @@ module dse_sequencer (
     logic                  command_offer;
 
     logic                  snoop_fire;
-    logic                  snoop_base_block;
-    logic                  snoop_next_block;
-    logic [SLOTS-1:0]      snoop_block;
+    logic                  snoop_match;
     logic [SLOTS-1:0]      snoop_hit;
     logic                  leave;
     logic                  drop_clear;
@@ -274,40 +272,15 @@ module dse_sequencer (
                         & (buffer_waiting <= throttle);
 
     // Match a snoop against the window
-    // The block address is compared with the base's block and the next one
-    // beside the slot decode, and each slot takes the compare of its own
-    // block: a slot below the base slot holds a line of the next block. The
-    // below-base bits come from the base register, so the snoop address
-    // passes one compare and the slot decode before the flags.
     assign snoop_fire = snp_valid & snp_ready;
-    assign snoop_base_block = snp_addr[31:7] == base_line[31:7];
-    assign snoop_next_block = snp_addr[31:7] == base_high_next;
-    assign snoop_block = (below_base & {SLOTS{snoop_next_block}}) | (~below_base & {SLOTS{snoop_base_block}});
-    assign snoop_hit = {SLOTS{snoop_fire}} & snoop_onehot & snoop_block & in_window & ~offered;
+    assign snoop_match = snoop_fire
+                      & ((snp_addr[6:0] >= base_slot) ? (snp_addr[31:7] == base_line[31:7])
+                                                      : (snp_addr[31:7] == base_high_next));
+    assign snoop_hit = {SLOTS{snoop_match}} & snoop_onehot & in_window & ~offered;
 
     // Cancel a write whose line is snooped in the cycle before its first offer.
-    // The write would commit after the live write and overwrite it. The write
-    // slot's own below-base bit picks the compare.
-    assign write_cancel = snoop_fire & (snp_addr[6:0] == write_slot)
-                        & (write_below ? snoop_next_block : snoop_base_block);
-
-    // Check the split compare against the window compare in every cycle
-    // The window compare takes the block by the snoop's slot against the base
-    // slot, as the interface specification (Live-write snoop) states the
-    // window. Both hits and the write cancel must agree.
-    always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (snoop_hit == ({SLOTS{snoop_fire
-                                        & ((snp_addr[6:0] >= base_slot) ? (snp_addr[31:7] == base_line[31:7])
-                                                                        : (snp_addr[31:7] == base_high_next))}}
-                                  & snoop_onehot & in_window & ~offered))
-                else $error("sequencer: snoop hit differs from the window compare");
-            assert (write_cancel == (snoop_fire & (snp_addr[6:0] == write_slot)
-                                     & ((snp_addr[6:0] >= base_slot) ? (snp_addr[31:7] == base_line[31:7])
-                                                                     : (snp_addr[31:7] == base_high_next))))
-                else $error("sequencer: write cancel differs from the window compare");
-        end
-    end
+    // The write would commit after the live write and overwrite it.
+    assign write_cancel = snoop_match & (snp_addr[6:0] == write_slot);
 
     // Load a command when the port is free, writes first, then re-reads, then new reads
     assign command_fire = cmd_valid & cmd_ready;
