@@ -57,8 +57,12 @@ proc pin_or_port {name} {
     return [get_pins $name]
 }
 
-# Collect the worst path of each failing endpoint
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+# Collect the worst path of each endpoint within the window
+# Endpoints with less than CLASS_WINDOW_PS of slack (100 by default) are
+# read, so that a class that meets still shows its worst slack. Only those
+# that fail count as failing endpoints and into the TNS.
+set window [stage_input CLASS_WINDOW_PS 100]
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $window]
 set classes [dict create]
 set worst [dict create]
 set total 0
@@ -71,24 +75,28 @@ foreach path $paths {
     set end_clock [get_name [get_property $path endpoint_clock]]
     set slack [get_property $path slack]
     set class [path_class $start $end $end_clock]
+    set failing [expr {$slack < 0}]
     dict update classes $class entry {
         if {![info exists entry]} {
-            set entry [list 0 0.0 0.0]
+            set entry [list 0 0.0 $slack]
         }
         lassign $entry count tns wns
-        set entry [list [expr {$count + 1}] [expr {$tns + $slack}] [expr {min($wns, $slack)}]]
+        set entry [list [expr {$count + $failing}] [expr {$tns + ($failing ? $slack : 0.0)}] [expr {min($wns, $slack)}]]
     }
     if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
         dict set worst $class [list $slack $start $end]
     }
-    puts $listing [format "%-18s %8.1f  %s -> %s" $class $slack $start $end]
-    incr total
+    if {$failing} {
+        puts $listing [format "%-18s %8.1f  %s -> %s" $class $slack $start $end]
+        incr total
+    }
 }
 close $listing
 
 # Write the table and each class's worst path
+# Classes with no endpoint within the window are not listed.
 set table [open $out_dir/classes.rst w]
-puts $table [format "%-18s %9s %10s %9s  %s" Class Endpoints "TNS (ps)" "WNS (ps)" "Worst path"]
+puts $table [format "%-18s %9s %10s %9s  %s" Class Failing "TNS (ps)" "WNS (ps)" "Worst path"]
 set order [lsort -command {apply {{a b} {
     upvar classes classes
     expr {[lindex [dict get $classes $a] 2] < [lindex [dict get $classes $b] 2] ? -1 : 1}
@@ -97,7 +105,7 @@ foreach class $order {
     lassign [dict get $classes $class] count tns wns
     lassign [dict get $worst $class] slack start end
     puts $table [format "%-18s %9d %10.1f %9.1f  %s -> %s" $class $count $tns $wns $start $end]
-    puts [format "path_classes: %s %d endpoints, TNS %.1f ps, WNS %.1f ps" $class $count $tns $wns]
+    puts [format "path_classes: %s %d failing endpoints, TNS %.1f ps, WNS %.1f ps" $class $count $tns $wns]
 }
 close $table
 set report [open $out_dir/worst_by_class.rpt w]
