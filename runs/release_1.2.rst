@@ -163,9 +163,14 @@ netlist equal to the 1.2 RTL, 2,551 of 2,551 compare points (769 outputs,
 750 macro pins), with the equivalence tool.
 
 The same proof of release 1.1's final netlist against the 1.2 RTL, on the
-working build with the RTL of commit 22f5422, failed after 16 minutes with
-no answer (exit 2), as it must, though its diagnosis named the line buffer
-and not the status bit. In the sign-off
+working build with the RTL of commit 22f5422, ended undecided after 16
+minutes (exit 2, no answer), and its diagnosis named the line buffer, not the
+status bit. (An earlier version of this record said that it failed "as it
+must". That was wrong.) The run shows only that ``make equivalence-final``
+fails on an undecided proof. It does not show that the equivalence tool
+finds the changed set term, and no run was made in which the tool reports
+the status bit as different. The change is shown by the bench's log_full run
+and its planted fault (runs/bench_1.2.rst). In the sign-off
 command, ``equiv`` reads the synthesis of the 1.2 RTL (build/dse/synth) and
 ``rtl`` the 1.2 RTL. Both passed. ``rtl`` leaves 133 of 43,072 compare points,
 re-encoder check bits among them, to 64 random runs of 20,000 cycles, against
