@@ -23,14 +23,31 @@ if {$view_corner ne ""} {
 set work_dir $out_dir/work/$session
 file mkdir $work_dir
 
+# Read the constraints as one text
+# A grade's file reads the common file beside it, by a source line that
+# names it from its own folder. That line is replaced by the file it reads,
+# so that the lines below can be dropped wherever they stand.
+proc constraint_lines {file} {
+    set source [open $file]
+    set lines [split [read $source] \n]
+    close $source
+    set expanded {}
+    foreach line $lines {
+        if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$} $line -> name]} {
+            lappend expanded {*}[constraint_lines [file join [file dirname $file] $name]]
+        } else {
+            lappend expanded $line
+        }
+    }
+    return $expanded
+}
+
 # Drop the input drivers from the constraints
 # A timing view counts the driving cell of the clock port into every arc,
 # so the views are written from constraints without set_driving_cell.
 set session_constraints $constraints
 if {$view_corner ne ""} {
-    set source [open $constraints]
-    set lines [split [read $source] \n]
-    close $source
+    set lines [constraint_lines $constraints]
     set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
     if {[llength $kept] == [llength $lines]} {
         error "views: no set_driving_cell line in $constraints"
@@ -52,9 +69,7 @@ if {$view_corner ne ""} {
 # each gate, as the gate does in shift.
 if {$view_corner eq "" && $view_mode eq "shift"} {
     set port_hold {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$}
-    set source [open $constraints]
-    set lines [split [read $source] \n]
-    close $source
+    set lines [constraint_lines $constraints]
     set kept [lsearch -all -inline -not -regexp $lines $port_hold]
     if {[llength $lines] - [llength $kept] != 1} {
         error "views: $constraints must hold scan_en at 1 on its port in exactly one line"
