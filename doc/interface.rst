@@ -15,7 +15,7 @@ Clocks and resets
 ============ ========= ===========================================================
 Port         Direction Meaning
 ============ ========= ===========================================================
-clk          in        Core clock, 941 ps.
+clk          in        Core clock: 941 ps (1.0625 GHz grade) or 833 ps (1.2 GHz grade).
 rst_n        in        Core reset, active low, synchronous to clk.
 cfg_clk      in        Configuration clock, clk divided by two outside the block.
 cfg_rst_n    in        Configuration reset, active low, synchronous to cfg_clk.
@@ -389,3 +389,11 @@ The log, LOG_COUNT, LOG_HEAD, LOG_OVERFLOW and the counters behave as in
 release 1.1, and an event on the edge of its clear still leaves the bit set.
 The edge on which a write of IRQ_STATUS clears its bits is now stated under
 Configuration port. It has not changed since release 1.1.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 adds the 1.2 GHz grade: clk at 833 ps and cfg_clk at 1666 ps. The
+function, every port's cycle behaviour, the registers and the latency (a lone
+beat's write data on edge n+10 after its read return) are those of release
+1.2 at either grade. The block's outline and pins are release 1.2's.

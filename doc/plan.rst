@@ -158,8 +158,8 @@ Clocks, resets and modes
 ========= ======== ========= ======== ==========================================
 Clock     Port     func      shift    Registers
 ========= ======== ========= ======== ==========================================
-clk       clk      941 ps    10 ns    Datapath, sequencer, core status, macros
-cfg_clk   cfg_clk  1882 ps   10 ns    AXI4-Lite slave, configuration registers
+clk       clk      941 ps    10 ns    Datapath, sequencer, core status, macros (833 ps at 1.2 GHz)
+cfg_clk   cfg_clk  1882 ps   10 ns    AXI4-Lite slave, configuration registers (1666 ps at 1.2 GHz)
 ========= ======== ========= ======== ==========================================
 
 cfg_clk is divided from the core clock's source outside the block, and each of
