@@ -40,6 +40,8 @@ help:
 	@echo "make eco-masks        GDS layers that differ between releases 1.1 and 1.2"
 	@echo "make eco-spares       spare cells used and free, by cluster"
 	@echo "make eco-view-diff    hand-off views of release 1.2 against those of release 1.1"
+	@echo "make view-diff        abstract of this layout against release 1.2's: outline and pins equal"
+	@echo "make test-view-diff-bad  the abstract comparison on a moved pin, a missing pin, a taller outline"
 	@echo "make eco-source       release 1.1 with eco/irq_uncorrectable.patch against this checkout"
 	@echo "make test-masks-bad   mask list on planted changes and broken files"
 	@echo "make signoff          release 2.0 to GDS, sign-off at both grades and the project checks"

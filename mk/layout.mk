@@ -239,3 +239,18 @@ picture-final: $(FINAL_DIR)/dse.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/dse.def PICTURE_PNG=runs/layout/dse.png PICTURE_WIRES=1 \
 	    PICTURE_WIDTH=600 $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(FINAL_DIR)/picture.log
 	@test -s runs/layout/dse.png || { echo "layout: no picture written"; exit 1; }
+
+# Compare the abstract with an earlier release's
+# VIEWS_BEFORE names the earlier release's views: release 1.2's are written
+# by make eco-views in a checkout of its commit, c319f29. The outline and
+# every pin (order, direction, use, layers and shapes, supply pins on M9
+# among them) must be equal; the obstructions are reported.
+VIEWS_BEFORE ?= build/dse/eco_1.2/views
+
+.PHONY: view-diff test-view-diff-bad
+view-diff:
+	$(PYTHON_EXE) scripts/view_diff.py --before $(VIEWS_BEFORE) --after $(VIEWS_DIR) --views dse.lef
+
+# Show the comparison failing on a moved pin, a missing pin and a taller outline
+test-view-diff-bad:
+	VIEWS_BEFORE=$(VIEWS_BEFORE) VIEWS_DIR=$(VIEWS_DIR) PYTHON_EXE=$(PYTHON_EXE) tests/view_diff_bad/run.sh

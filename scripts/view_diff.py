@@ -105,6 +105,81 @@ def compare_liberty(before, after):
             f"{changed_attributes} pins with other attributes")
 
 
+# Read the outline and pins of a LEF abstract
+# Returns the macro's header statements, the pins in their order with their
+# direction, use and shapes, and the obstruction shapes.
+def read_abstract(path):
+    header = []
+    pins = []
+    obstructions = []
+    pin = None
+    layer = None
+    in_obs = False
+    in_macro = False
+    for raw in path.read_text().splitlines():
+        line = raw.strip()
+        if line.startswith("MACRO "):
+            in_macro = True
+            continue
+        if not in_macro:
+            continue
+        if line.startswith("PIN "):
+            pin = {"name": line.split()[1], "fields": [], "shapes": []}
+            pins.append(pin)
+        elif pin is not None and line == f"END {pin['name']}":
+            pin = None
+        elif line == "OBS":
+            in_obs = True
+        elif in_obs and line == "END":
+            in_obs = False
+        elif line.startswith("LAYER "):
+            layer = line.split()[1]
+        elif line.startswith(("RECT", "POLYGON")):
+            shape = (layer, " ".join(line.rstrip(" ;").split()))
+            if in_obs:
+                obstructions.append(shape)
+            elif pin is not None:
+                pin["shapes"].append(shape)
+            else:
+                fail(f"{path}: a shape outside a pin or OBS: {line}")
+        elif pin is not None and line.startswith(("DIRECTION", "USE", "SHAPE")):
+            pin["fields"].append(line)
+        elif pin is None and not in_obs and line.startswith(("CLASS", "SIZE", "ORIGIN", "FOREIGN", "SYMMETRY", "SITE")):
+            header.append(line)
+        elif line.startswith("END ") and pin is None and not in_obs:
+            in_macro = False
+    if not header or not pins:
+        fail(f"{path} has no macro outline or no pins")
+    return header, pins, obstructions
+
+
+# Compare two abstracts: outline and pins must be equal
+# Returns the report line and whether outline and pins are equal.
+def compare_lef(before, after):
+    header_before, pins_before, obs_before = read_abstract(before)
+    header_after, pins_after, obs_after = read_abstract(after)
+    problems = []
+    if header_before != header_after:
+        problems.append(f"outline differs ({' '.join(header_before)} against {' '.join(header_after)})")
+    names_before = [pin["name"] for pin in pins_before]
+    names_after = [pin["name"] for pin in pins_after]
+    if sorted(names_before) != sorted(names_after):
+        only = sorted(set(names_before) ^ set(names_after))
+        problems.append(f"pins differ ({len(names_before)} against {len(names_after)}, {len(only)} in one only, first {only[:1]})")
+    elif names_before != names_after:
+        problems.append("pin order differs")
+    else:
+        moved = [a["name"] for a, b in zip(pins_before, pins_after) if a != b]
+        if moved:
+            problems.append(f"{len(moved)} pins differ in direction, use, layer or shape, first {moved[0]}")
+    obstructions = "obstructions unchanged" if obs_before == obs_after else \
+        f"obstructions differ ({len(obs_before)} and {len(obs_after)} shapes)"
+    if problems:
+        return "; ".join(problems) + f"; {obstructions}", False
+    return (f"outline and {len(pins_after)} pins equal (order, direction, use, layers and shapes), "
+            f"{obstructions}"), True
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off views of two releases")
     parser.add_argument("--before", required=True, type=Path)
@@ -112,6 +187,7 @@ def main():
     parser.add_argument("--views", required=True, nargs="+")
     arguments = parser.parse_args()
 
+    unequal = []
     for view in arguments.views:
         paths = [arguments.before / view, arguments.after / view]
         for path in paths:
@@ -120,10 +196,17 @@ def main():
         sizes = [path.stat().st_size for path in paths]
         if digest(paths[0]) == digest(paths[1]):
             print(f"view_diff: {view}: unchanged, byte for byte ({sizes[1]} bytes)")
+        elif view.endswith(".lef"):
+            report, equal = compare_lef(*paths)
+            print(f"view_diff: {view}: {report} ({sizes[0]} and {sizes[1]} bytes)")
+            if not equal:
+                unequal.append(view)
         elif view.endswith(".lib"):
             print(f"view_diff: {view}: {compare_liberty(*paths)} ({sizes[0]} and {sizes[1]} bytes)")
         else:
             print(f"view_diff: {view}: changed ({sizes[0]} and {sizes[1]} bytes)")
+    if unequal:
+        fail(f"outline or pins differ in {' '.join(unequal)}")
 
 
 if __name__ == "__main__":
