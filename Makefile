@@ -21,6 +21,7 @@ help:
 	@echo "make synth            synthesis of dse"
 	@echo "make ci-flow          synthesis, floorplan, placement and the floorplan check"
 	@echo "make path-classes     setup misses of the placed layout by path class"
+	@echo "make path-classes-final  setup slack of the final layout by path class (CLASS_SIGNOFF_DIR)"
 	@echo "make equivalence      equivalence of the placed netlist with the RTL"
 	@echo "make equivalence-final  equivalence of the final netlist with the RTL"
 	@echo "make early            early sign-off of the placed DEF"

@@ -1,4 +1,4 @@
-# Setup misses of a placed layout for dse, by path class
+# Setup misses of a placed or routed layout for dse, by path class
 
 source flow/setup.tcl
 
@@ -8,13 +8,24 @@ set out_dir [stage_input STAGE_DIR $build_root/path_classes]
 file mkdir $out_dir
 set_thread_count 4
 
-# Time the placed layout as the placement stage does
-# Ideal clocks, the slow corner, and wires estimated from the placement.
+# Time the layout
+# A placed layout is timed as the placement stage does: ideal clocks, the
+# slow corner, and wires estimated from the placement. With CLASS_SPEF set,
+# a routed layout is timed with those parasitics at the slow corner and the
+# built clock tree, the port delays counted from its mean arrival, as the
+# sign-off command times it.
+set spef [stage_input CLASS_SPEF ""]
 read_views $corner_slow
 read_db $layout
-read_constraints $constraints
-set_parasitics
-estimate_parasitics -placement
+if {$spef eq ""} {
+    read_constraints $constraints
+    set_parasitics
+    estimate_parasitics -placement
+} else {
+    set ::clock_tree_built 1
+    read_spef $spef
+    read_constraints $constraints
+}
 
 # Name the class of a path
 # The classes follow the timing budget of the plan: ports first by their

@@ -254,3 +254,20 @@ view-diff:
 # Show the comparison failing on a moved pin, a missing pin and a taller outline
 test-view-diff-bad:
 	VIEWS_BEFORE=$(VIEWS_BEFORE) VIEWS_DIR=$(VIEWS_DIR) PYTHON_EXE=$(PYTHON_EXE) tests/view_diff_bad/run.sh
+
+# Setup slack of the final layout by path class
+# The final database is timed at SS with the parasitics of a sign-off run of
+# the same layout (CLASS_SIGNOFF_DIR, its --out folder) and the built tree.
+CLASS_SIGNOFF_DIR ?= build/signoff/dse_1200
+CLASS_SDC ?= $(LAYOUT_SDC)
+
+.PHONY: path-classes-final
+path-classes-final: SHELL := /bin/bash
+path-classes-final: .SHELLFLAGS := -o pipefail -ec
+path-classes-final:
+	@test -s $(CLASS_SIGNOFF_DIR)/parasitics/SS.spef || { echo "layout: no $(CLASS_SIGNOFF_DIR)/parasitics/SS.spef"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/path_classes_final
+	LAYOUT_DB=$(FINAL_DIR)/dse.odb CLASS_SPEF=$(CLASS_SIGNOFF_DIR)/parasitics/SS.spef DSE_SDC=$(CLASS_SDC) \
+	    STAGE_DIR=$(FLOW_DIR)/path_classes_final \
+	    $(PNR_RUN) flow/path_classes.tcl 2>&1 | tee $(FLOW_DIR)/path_classes_final/path_classes.log | grep "^path_classes:"
+	@test -s $(FLOW_DIR)/path_classes_final/classes.rst || { echo "layout: no path class table"; exit 1; }
