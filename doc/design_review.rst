@@ -175,3 +175,78 @@ Second review
        since the scheduler orders later live writes after it. Lines are counted
        and logged when the window's base moves past them.
      - ``snoop``
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The 1.2 GHz grade runs clk at 833 ps with the port budgets at the same
+share of the period. These rows come from working the 1.2 RTL through
+placement at that clock before any change (runs/speed_1200.rst), and from
+the grade's targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The snoop address arrives 376 ps into the 833 ps cycle and passes the
+       window compare, a fan-out tree to the 128 stale flags and each flag's
+       next-state logic, and the same compare feeds the write cancel and
+       through it cmd_valid and snp_ready. On the 1.2 RTL these paths missed
+       by 76.4 ps at placement, 130 endpoints.
+     - serious
+     - Synthesis now counts the constraints' 5% late derate in its estimate,
+       which it had left out: the snoop then missed by 23.2 ps at placement
+       and met after the tree. Both block compares beside the slot decode
+       were built and measured (placement -42.2 ps, routed +14.8 ps against
+       +20.6 ps), and not kept, since the fan-out to the flags binds. The
+       RTL keeps release 1.2's compare, so the snoop's function, a snoop
+       past the window's end among it, is unchanged.
+     - the sign-off slack check at SS in func with signoff/dse_1200.toml;
+       bench ``snoop``, ``window`` and ``random`` at 833 ps
+   * - 2
+     - The decode lanes' syndrome sums at edge 2 were built as chains of six
+       full adders and missed by 40.4 ps at placement. The stage at edge 6,
+       which the plan's estimate put nearest the period, met with 70.7 ps.
+     - serious
+     - The derate in the synthesis estimate (row 1): stage 2 then met with
+       18.6 ps at placement and stage 6 with 54.2 ps. No stage of the lanes
+       was changed.
+     - the sign-off slack check at SS in func with signoff/dse_1200.toml
+   * - 3
+     - The interface specification fixes a lone beat's write data on edge
+       n+10 after its read return, and the scheduler relies on it. A stage
+       added between rr\_ and wd\_ to make the period would break it.
+     - serious
+     - No stage is added and no stage's contents move: the RTL is release
+       1.2's, and the ten edges close at 833 ps.
+     - the locked bench at 833 ps (latency 10 cycles, the latency goal of
+       14), on the RTL and on the final netlist (gatesim)
+   * - 4
+     - The early read-return branch was set for the 47.05 ps port register
+       skew bar at 941 ps (lead 45 ps, limit 42 ps on the estimated tree).
+       At 833 ps the bar is 41.65 ps, and registers up to 47.7 ps ahead at
+       sign-off would fail it.
+     - serious
+     - The clock tree stage derives the lead and the limit from the period,
+       2 ps and 5 ps below the bar as at 941 ps: 39.65 and 36.65 ps. The
+       read-return inputs then take more hold buffers, within the 2,000 of
+       the target.
+     - the sign-off clocks check (port register skew) with both
+       configurations; ``make hold-groups``
+   * - 5
+     - Release 1.1's power and area rows (5% below release 1.0) were set for
+       the 941 ps part. Read against the 1.2 GHz part, the clock alone would
+       fail them, and a real rise in energy could hide in the scaling.
+     - minor
+     - The grade's power is given as energy a line beside release 1.2's, with
+       release 1.2's switching scaled by the clock (73.4 mW) as the
+       baseline, and every group above its scaled figure is named with its
+       cause in the release record.
+     - the sign-off power check with signoff/dse_1200.toml; ``make
+       power-breakdown``

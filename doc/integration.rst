@@ -2,20 +2,29 @@ Otterburn-DSE integration notes
 ===============================
 
 ``dse`` is the device-sparing engine of one DDR5 channel, hardened as one
-flat block on ASAP7 with a core clock of 1.0625 GHz. This page is for you if
-you place it in the memory controller. It gives the outline and pins, the
-clocks, resets and supply that the block needs from the chip, the budgets it
-was closed to, and the views you get with it. The behaviour at the ports is
-in the interface specification, and the floorplan and clocking in the plan.
+flat block on ASAP7. One layout serves two speed grades, with a core clock of
+1.2 GHz or 1.0625 GHz. This page is for you if you place the block in the
+memory controller. It gives the outline and pins, the clocks, resets and
+supply that the block needs from the chip, the budgets it was closed to, and
+the views you get with it. The behaviour at the ports is in the interface
+specification, and the floorplan and clocking in the plan.
 
-The current release is 1.2, which is the release 1.1 layout with one
-function changed in metal (Changes in release 1.2, at the end of these
-notes). Outline, pins, LEF, constraints, clock tree and every sign-off figure
-are those of release 1.1, so the figures below come from the release 1.1
-layout, which ``make signoff`` built from a clean checkout of commit a930ddc
-(runs/release_1.1.rst). Pins, views and checks are from ``make views`` and
-``make check-views`` on that layout, and clock arrivals, drop, power and
-sign-off slack from the full sign-off run of that layout with ``--record``.
+The current release is 2.0, a new layout of release 1.2's RTL. It was placed,
+clocked and routed in full with the constraints of the 1.2 GHz grade, in
+release 1.2's L outline, with every pin at the same place, layer and order
+and the same M8 and M9 supply mesh and bumps. The same layout is signed off
+at both grades, with signoff/dse_1200.toml at 1.2 GHz and signoff/dse.toml at
+1.0625 GHz. The function and the cycle behaviour of every port are those of
+release 1.2 (interface specification, Changes in release 2.0). What changes
+for the chip is listed under The 1.2 GHz grade.
+
+The figures below are from release 2.0's record runs: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit 99171ee ran
+signoff/dse_1200.toml and signoff/dse.toml on the layout it built, and gave
+the clock arrivals, drop, power and slack at each grade (runs/release_2.0.rst).
+Pins, views and view checks are from ``make views``, ``make check-views`` and
+``make liberty-ports`` in the working build of the same commit, whose final
+DEF equals the record run's (SHA-256 43e6358460...).
 
 Outline and pins
 ----------------
@@ -55,8 +64,10 @@ Clocks
 ================================= =============================================
 Requirement                       Value
 ================================= =============================================
-clk period                        941 ps
-cfg_clk period                    1882 ps, divided from clk's source
+clk period                        833 ps (1.2 GHz grade) or 941 ps (1.0625 GHz
+                                  grade)
+cfg_clk period                    twice the clk period, 1666 ps or 1882 ps,
+                                  divided from clk's source
 cfg_clk rising edge               coincides with a rising edge of clk
 Pin-to-pin skew, clk to cfg_clk   at most 20 ps, either sign, at every corner
 Scan shift                        both clocks at 10 ns, scan_en high
@@ -64,21 +75,22 @@ Scan shift                        both clocks at 10 ns, scan_en high
 
 The two clocks are related, and paths between them inside the block are
 timed in one core cycle with no synchronizer. The block's constraints add the
-20 ps of skew to the setup and hold uncertainty of those paths. The timing
-views do not show these paths, so the chip's clock tree must hold the skew
-between the two pins within 20 ps. With 5% OCV, 200 ps of separate latency
-after the divider already gives 10 ps, so keep the divider close to the
-block.
+20 ps of skew to the setup and hold uncertainty of those paths at both
+grades. The timing views do not show these paths, so the chip's clock tree
+must hold the skew between the two pins within 20 ps. With 5% OCV, 200 ps of
+separate latency after the divider already gives 10 ps, so keep the divider
+close to the block.
 
 The block's own trees add this latency to the registers that face the ports
-(their mean arrival in the sign-off run's clock check, with a
-BUFx4_ASAP7_75t_L driving each clock pin):
+(their mean arrival in the sign-off runs' clock check, with a
+BUFx4_ASAP7_75t_L driving each clock pin). The trees are those of the one
+layout, and the runs at both grades give the same arrivals:
 
 ========= ======= ======= =======
 Clock     SS      TT      FF
 ========= ======= ======= =======
-clk       235 ps  174 ps  140 ps
-cfg_clk   241 ps  182 ps  148 ps
+clk       257 ps  188 ps  151 ps
+cfg_clk   249 ps  186 ps  150 ps
 ========= ======= ======= =======
 
 Balance the chip's registers that talk to the block to these arrivals, not to
@@ -88,24 +100,47 @@ and fold it into their setup and hold arcs.
 Port timing
 -----------
 
-The block is closed to these external budgets. Each counts from the clock
-edge at the block's port registers, that is, from the clock pin plus the
-latency above.
+The block is closed to these external budgets, the input or output delay of
+each port at either grade. Each counts from the clock edge at the block's
+port registers, that is, from the clock pin plus the latency above.
 
-=============================== ======================= =====================
-Ports                           Input delay             Output delay
-=============================== ======================= =====================
-``rr_*`` (read return)          330 ps                  none
-``wd_*`` (write data)           375 ps (wd_ready)       375 ps
-``cmd_*``, ``snp_*``, rst_n     425 ps                  425 ps
-``cfg_*`` (on cfg_clk)          940 ps                  940 ps
-``scan_*`` in functional mode   282 ps (565 ps for      282 ps (565 ps for
-                                chain 15)               chain 15)
-=============================== ======================= =====================
+========================================= ========= ============ ============
+Ports                                     Direction 1.2 GHz      1.0625 GHz
+========================================= ========= ============ ============
+``rr_*`` (read return)                    in        292 ps       330 ps
+``wd_*`` (write data)                     out       332 ps       375 ps
+wd_ready                                  in        332 ps       375 ps
+``cmd_*``, ``snp_*``                      in, out   376 ps       425 ps
+rst_n                                     in        376 ps       425 ps
+``cfg_*`` (on cfg_clk)                    in, out   832 ps       940 ps
+``scan_*`` on clk (chains 0 to 14)        in, out   249.9 ps     282.3 ps
+``scan_*`` on cfg_clk (chain 15)          in, out   499.8 ps     564.6 ps
+========================================= ========= ============ ============
+
+The scan budgets apply in functional mode, and scan_en is timed on both
+clocks. Each budget is about the same share of the period at both grades,
+35% of the core period for the read return, 40% for write data and 45% for
+the command and snoop ports and rst_n. The configuration budget is the
+cfg_clk period less 1 ps, and each scan budget 30% of its clock's period.
 
 Inputs were timed as driven by BUFx4_ASAP7_75t_L and each output as driving
-10 fF. The minimum input and output delay is 0 for every port, so hold
-needs nothing from the chip beyond balanced clocks.
+10 fF. The minimum input and output delay is 0 for every port, so hold needs
+nothing from the chip beyond balanced clocks.
+
+The worst slack of the sign-off runs in functional mode, in ps, each at its
+own grade's clocks and budgets:
+
+========== ========= ========= ========= ========= ========= =========
+Grade      Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
+========== ========= ========= ========= ========= ========= =========
+1.2 GHz    +21.6     +130.2    +186.4    +9.8      +7.5      +1.2
+1.0625 GHz +80.6     +189.2    +245.4    +9.8      +7.5      +1.2
+========== ========= ========= ========= ========= ========= =========
+
+At both grades the worst setup path runs from snp_addr[0] to the
+sequencer's cmd_valid register, and the worst hold path at FF from
+rr_data[554] to its ingress register. Both grades read the same hold
+slack.
 
 Resets and flush
 ----------------
@@ -156,26 +191,34 @@ a rail.
 
 The specification allows a static drop of 2% on each rail, and the drops of
 block and chip add. The block's own share was measured at TT (0.70 V) on the
-power of the sustained workload, from ideal supplies at the bumps'
-footprints on M9:
+power of the sustained workload at each grade, from ideal supplies at the
+bumps' footprints on M9:
 
-===== ================= =========================== ==========================================
-Rail  Block's drop      Left for the chip's grid    Worst point
-===== ================= =========================== ==========================================
-VDD   0.59% (4.1 mV)    1.41% (9.9 mV)              clock buffer of macro 8 of the line buffer
-VSS   0.54% (3.8 mV)    1.46% (10.2 mV)             a gate beside macro 8
-===== ================= =========================== ==========================================
+===== ========== ================ ========================= ==============================================
+Rail  Grade      Block's drop     Left for the chip's grid  Worst point
+===== ========== ================ ========================= ==============================================
+VDD   1.2 GHz    0.61% (4.24 mV)  1.39% (9.76 mV)           clock buffer of macro 6 of the line buffer
+VDD   1.0625 GHz 0.54% (3.77 mV)  1.46% (10.23 mV)          the same clock buffer
+VSS   1.2 GHz    0.60% (4.2 mV)   1.40% (9.8 mV)            a clock buffer near (167.67, 2.16)
+VSS   1.0625 GHz 0.53% (3.72 mV)  1.47% (10.28 mV)          the same clock buffer
+===== ========== ================ ========================= ==============================================
 
-The block's power on the sustained workload at TT is 65.3 mW: 35.4 mW in the
-cells (48.2 mW internal with the macros, 15.7 mW switching, 1.4 mW leakage)
-and 29.9 mW in the ten macros, whose view gives 3.0 mW each, the figure that
-the specification assumes. Budget the block with these. Release 1.0 draws
-69.4 mW with drops of 0.62% and 0.53% (``signoff run signoff/dse.toml --only
-power,ir`` at commit aba3f34 on its layout, runs/baseline/power_ir_1.0.txt).
-Its first records gave 99.4 mW and drops of 0.92% and 0.81%, because the
-limits then added the 3 mW a macro once more on top of the macro's own view.
-These figures are estimates, since the macro power comes from its Liberty
-view alone.
+The block's power on the sustained workload at TT is 73.98 mW at 1.2 GHz:
+40.37 mW in the cells and 33.61 mW in the ten macros (54.73 mW internal with
+the macros, 17.81 mW switching, 1.44 mW leakage). At 1.0625 GHz it is
+65.66 mW, with 35.76 mW in the cells and 29.91 mW in the macros (48.46 mW
+internal, 15.77 mW switching, 1.44 mW leakage). Budget the block with the
+figure of its grade. The macros take the figure of their own view at each
+clock (Line buffer macros).
+
+Release 1.2, on its own layout at 1.0625 GHz, drew 65.32 mW with drops of
+0.59% and 0.54% (runs/release_1.2.rst). Release 1.0 drew 69.4 mW with drops
+of 0.62% and 0.53% (``signoff run signoff/dse.toml --only power,ir`` at
+commit aba3f34 on its layout, runs/baseline/power_ir_1.0.txt). Its first
+records gave 99.4 mW and drops of 0.92% and 0.81%, because the limits then
+added the 3 mW a macro once more on top of the macro's own view. These
+figures are estimates, since the macro power comes from its Liberty view
+alone.
 
 Scan
 ----
@@ -191,8 +234,10 @@ buffer, so that few links join flops whose clocks differ and the shift paths
 need few hold buffers. In shift mode
 both clocks run at 100 MHz with scan_en high, and the clock gates pass the
 clock. Drive scan_en low in functional mode. The chain lengths are from
-``make scan-shift`` on the final netlist, which shifted a pattern through
-all 16 chains.
+``make scan-shift`` on the final netlist of release 2.0, which shifted a
+pattern through all 16 chains, and the floorplan check of the final layout
+(``make check-floorplan-final``) reads the same lengths. They are release
+1.2's.
 
 Spare cells
 -----------
@@ -246,7 +291,8 @@ net and wire it in metal. A spare flop needed on cfg_clk must have its clock
 pin moved to a cfg_clk leaf net, and its D stays low until then, so it holds
 0.
 
-Release 1.2 uses one of them, the AO22x1 of cluster 35, and 566 are left.
+Release 2.0 uses none of them, so all 567 are free. Release 1.2 used the
+AO22x1 of cluster 35 on its own layout (Changes in release 1.2).
 
 Line buffer macros
 ------------------
@@ -257,16 +303,20 @@ an empty cell that stands for its LEF outline, and your DRC and LVS must take
 it the same way or merge in the memory layout when there is one. Its timing
 view is typical only, and the block's constraints derate it by 10% instead of
 5%, so every path through a macro is an estimate. Power and drop take the
-3.0 mW a macro that its view gives on the workload at TT (2.86 mW internal,
-0.13 mW leakage).
+figure that the macro's own view gives on the workload at TT, with nothing
+added. That is about 3.4 mW a macro at 1.2 GHz (3.23 mW internal and
+0.13 mW leakage, from ``make power-breakdown`` on the sign-off run at
+1.2 GHz) and 3.0 mW at 1.0625 GHz. The specification assumes 3 mW a macro.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final database into
-``build/dse/views``. ``make check-views`` reads each one back with the open
-tools and fails on a missing or empty view or on any of the faults below, and
-``make test-views-bad`` shows it failing on ten bad views (a pin dropped
+``build/dse/views``, with the 1.2 GHz grade's constraints
+(constraints/dse_1200_func.sdc, which reads constraints/dse_func.sdc, and
+constraints/dse_shift.sdc). ``make check-views`` reads each one back with the
+open tools and fails on a missing or empty view or on any of the faults below,
+and ``make test-views-bad`` shows it failing on ten bad views (a pin dropped
 from the LEF, its supply pins moved to M8, its obstructions left out, the
 notch closed on M7, the slow Liberty cut in half, the setup arcs of rr_valid
 removed, the GDS and the SPEF cut in half, and the shift constraints with
@@ -292,14 +342,14 @@ scan_en held on its port or with cfg_clk made a virtual clock).
 
 ``dse_SS.lib``, ``dse_TT.lib``, ``dse_FF.lib``
     Written one corner a session on the extracted layout, from the functional
-    constraints without their input drivers. Each has setup and hold arcs for
-    every data input, a clock-to-output arc for every output, and the
-    latency of the block's trees as clock tree arcs. The check fails if the
-    timer cannot read it, its pins differ from the netlist's ports, a data
-    port lacks its arcs, or it does not link with the LEF under a top. It
-    leaves out scan mode (scan_en is held low), the unread spare lane of the
-    read return (``rr_data[671:640]``) and the tied low bits of cfg_bresp and
-    cfg_rresp, which have no arcs.
+    constraints of the 1.2 GHz grade without their input drivers. Each has
+    setup and hold arcs for every data input, a clock-to-output arc for every
+    output, and the latency of the block's trees as clock tree arcs. The check
+    fails if the timer cannot read it, its pins differ from the netlist's
+    ports, a data port lacks its arcs, or it does not link with the LEF under
+    a top. It leaves out scan mode (scan_en is held low), the unread spare
+    lane of the read return (``rr_data[671:640]``) and the tied low bits of
+    cfg_bresp and cfg_rresp, which have no arcs.
 
 ``dse.v``
     The final netlist with the scan ports, without fill and tap cells and
@@ -310,45 +360,49 @@ scan_en held on its port or with cfg_clk made a virtual clock).
     The routed stages' extraction, made by openroad with the kit's via
     resistance, which serves all three corners. Apart from its header it is
     the same file as the sign-off run's own extraction of the same layout
-    (compared from its 20th line on, on releases 1.0 and 1.1).
+    (compared from its 20th line on, on releases 1.0, 1.1 and 2.0).
     The check fails if a driver with loads has no parasitics. The unused
     carry outputs of adder cells and the unread spare lane drive nothing and
     have none. With the netlist and the functional constraints, timed in
-    openroad, it gives the worst slacks below, in ps, beside the sign-off
-    run's; hold reads 1.0 ps below sign-off's at SS, 2.7 ps at TT and 2.0 ps
-    at FF, so the views are the stricter.
+    openroad, it gives the worst slacks below, in ps, beside those of the
+    sign-off run at 1.2 GHz. Hold reads 0.1 ps above sign-off's at SS, and
+    2.7 ps below it at TT and 1.2 ps below at FF.
 
     ======== ========= ================= ========= =================
     Corner   Setup     Setup, sign-off   Hold      Hold, sign-off
     ======== ========= ================= ========= =================
-    SS       45.9      46.7              9.8       10.8
-    TT       167.5     165.9             4.0       6.7
-    FF       232.9     228.2             0.2       2.2
+    SS       21.6      21.6              9.9       9.8
+    TT       129.4     130.2             4.8       7.5
+    FF       188.1     186.4             0.0       1.2
     ======== ========= ================= ========= =================
 
 ``dse_func.sdc``, ``dse_shift.sdc``
     Each mode's constraints as read after the parasitics, written out in
-    full. The port delays name a register clock pin of this netlist as their
-    reference, so they serve only with it. The check reads the functional
-    constraints at SS, TT and FF and the shift constraints at SS, each with
-    the netlist and the SPEF, and fails on a message, an unconstrained
-    endpoint or an unclocked register.
+    full. The functional view is the 1.2 GHz grade's, with clk at 833 ps,
+    cfg_clk at 1666 ps and that grade's budgets. For a 1.0625 GHz part, time
+    the block with 941 ps, 1882 ps and the budgets of that grade (Port
+    timing). The port delays name a register clock pin of this netlist as
+    their reference, so they serve only with it. The check reads the
+    functional constraints at SS, TT and FF and the shift constraints at SS,
+    each with the netlist and the SPEF, and fails on a message, an
+    unconstrained endpoint or an unclocked register.
 
     The shift view differs from the block's shift constraints in one point,
     which a comment above its case analysis gives. The constraints hold
-    scan_en at 1 on its port. OpenSTA then passes no rising clock edge
-    through the kit's ICG cells, because the condition of the cell's
-    falling-only clock arc is true whenever SE is 1, and that turns off its
-    default arc. The registers behind the 344 clock gates keep their clock
+    scan_en at 1 on its port. OpenSTA then passes no rising clock edge through
+    the kit's ICG cells, because the condition of the cell's falling-only
+    clock arc is true whenever SE is 1, and that turns off its default arc.
+    The registers behind the clock gates (615 in release 2.0) keep their clock
     but are never timed. The view therefore holds SE of the 13,851 scan flops
     at 1, and leaves SE of the clock gates free, so that the timer passes the
-    clock through each gate, as the gate does in shift. If your chip holds
-    its scan enable by case analysis ahead of the block, hold the block's
-    flop pins in the same way. The figures below are in ps at SS. The first
-    three rows are from ``make views`` and ``make check-views`` on the
-    release 1.0 layout (commit 7a1d95c), with release 1.0's shift view
-    (scan_en held on the port) and with this one, beside the sign-off run's
-    shift mode; the last two are release 1.1's.
+    clock through each gate, as the gate does in shift. If your chip holds its
+    scan enable by case analysis ahead of the block, hold the block's flop
+    pins in the same way. The figures below are in ps at SS. The first three
+    rows are from ``make views`` and ``make check-views`` on the release 1.0
+    layout (commit 7a1d95c), with release 1.0's shift view (scan_en held on
+    the port) and with this one, beside the sign-off run's shift mode. The
+    next two are release 1.1's, and the last two release 2.0's, beside the
+    shift mode of the sign-off run at 1.2 GHz.
 
     ============================== ============= ======== ======
     Shift constraints              Unconstrained Setup    Hold
@@ -358,12 +412,15 @@ scan_en held on its port or with cfg_clk made a virtual clock).
     1.0, sign-off                  0             6488.4   3.0
     1.1, held on the flop pins     0             6374.5   9.8
     1.1, sign-off                  0             6419.7   10.8
+    2.0, held on the flop pins     0             6319.9   9.9
+    2.0, sign-off                  0             6454.6   9.8
     ============================== ============= ======== ======
 
     The view also times scan_en to SE of each clock gate, which sign-off
-    holds constant. Its 3 ns input budget sets the worst setup path, to
-    ``u_datapath.u_line_buffer.u_gate_output``. Hold reads 1.3 ps better than
-    sign-off, as in functional mode.
+    holds constant. Its 3 ns input budget sets the worst setup path, in
+    release 2.0 from scan_en on cfg_clk to the clock gate
+    ``u_datapath.g_lane[3].u_decode.u_gate_stage7``. Hold reads 0.1 ps better
+    than sign-off, as in functional mode at SS.
 
 Timing views against the block
 ------------------------------
@@ -383,99 +440,228 @@ delay from the clock pin to the port. Every port is timed from an edge at its
 clock pin. The flat block is timed with the hand-off constraints once as
 signed off and once without their input drivers, as the views are written.
 Each view is timed under a top with propagated clocks, the block's derates
-and 10 fF on each output. Figures are in ps, from the views of release 1.1
-(``make liberty-ports`` in the clean checkout of commit 56472f9).
+and 10 fF on each output. Figures are in ps, from the views of release 2.0
+(``make liberty-ports`` in the working build of commit 99171ee), and the
+flat block is timed with the hand-off constraints of the 1.2 GHz grade.
 
 ================== ====== ============== ============= ============== =============== ======= ==========
 Port               Corner Path and setup Clock latency Flat, sign-off Flat, no driver Liberty Difference
 ================== ====== ============== ============= ============== =============== ======= ==========
-``rr_valid``       SS     108.5          85.6          23.0           38.0            38.0    0.0
-``rr_tag[0]``      SS     67.8           187.5         -119.7         -104.6          -104.6  0.0
-``rr_data[0]``     SS     73.0           190.9         -117.9         -102.7          -102.8  -0.1
-``rr_data[639]``   SS     101.4          187.4         -86.0          -71.0           -71.0   0.0
-``wd_ready``       SS     397.7          204.9         192.8          205.4           205.3   -0.1
-``cmd_ready``      SS     358.7          214.2         144.6          157.7           157.7   0.0
-``cmd_flush_ack``  SS     105.9          211.1         -105.1         -90.1           -90.1   0.0
-``snp_valid``      SS     283.8          214.0         69.8           85.6            85.6    0.0
-``snp_addr[31]``   SS     320.9          214.0         106.9          120.9           120.9   0.0
-``rst_n``          SS     355.4          228.2         127.3          140.5           140.4   -0.1
-``cfg_awvalid``    SS     126.3          224.8         -98.4          -98.3           -98.3   0.0
-``cfg_araddr[11]`` SS     515.6          221.5         294.1          294.3           304.6   10.3
-``cfg_wdata[31]``  SS     107.5          224.4         -116.9         -117.0          -117.0  0.0
-``cfg_rready``     SS     113.3          224.8         -111.5         -111.6          -111.1  0.5
-``cfg_rst_n``      SS     238.9          223.9         15.0           15.0            19.9    4.9
-``wd_valid``       SS                                  439.1          416.1           416.3   0.2
-``wd_tag[0]``      SS                                  470.0          446.9           447.3   0.4
-``wd_data[0]``     SS                                  477.8          454.8           455.3   0.5
-``wd_data[671]``   SS                                  433.2          410.1           410.3   0.2
-``cmd_valid``      SS                                  509.0          486.0           486.3   0.3
-``cmd_addr[31]``   SS                                  548.8          525.7           526.1   0.4
-``cmd_flush``      SS                                  459.4          436.4           436.9   0.5
-``snp_ready``      SS                                  473.3          450.3           450.8   0.5
-``cfg_bvalid``     SS                                  399.9          394.2           394.3   0.1
-``cfg_rdata[31]``  SS                                  406.4          400.7           400.8   0.1
-``cfg_irq``        SS                                  385.4          379.7           379.8   0.1
-``rr_valid``       FF     56.3           48.4          8.0            14.5            14.5    0.0
-``rr_tag[0]``      FF     34.2           108.4         -74.2          -67.6           -67.6   0.0
-``rr_data[0]``     FF     37.0           112.3         -75.3          -68.7           -68.8   -0.1
-``rr_data[639]``   FF     58.0           109.8         -51.8          -45.4           -45.5   -0.1
-``wd_ready``       FF     224.9          119.0         105.9          110.7           110.8   0.1
-``cmd_ready``      FF     205.1          129.8         75.3           80.6            80.6    0.0
-``cmd_flush_ack``  FF     56.2           126.4         -70.2          -64.0           -64.0   0.0
-``snp_valid``      FF     164.4          125.9         38.5           45.1            46.8    1.7
-``snp_addr[31]``   FF     183.2          124.7         58.4           64.0            66.1    2.1
-``rst_n``          FF     223.7          136.4         87.3           92.2            92.2    0.0
-``cfg_awvalid``    FF     71.8           138.0         -66.1          -66.0           -66.0   0.0
-``cfg_araddr[11]`` FF     303.0          137.5         165.5          165.7           173.5   7.8
-``cfg_wdata[31]``  FF     56.4           137.8         -81.4          -81.2           -81.2   0.0
-``cfg_rready``     FF     61.0           138.0         -77.0          -77.1           -76.9   0.2
-``cfg_rst_n``      FF     131.9          136.4         -4.5           -4.4            -4.2    0.2
-``wd_valid``       FF                                  251.2          241.5           241.7   0.2
-``wd_tag[0]``      FF                                  260.6          250.9           251.3   0.4
-``wd_data[0]``     FF                                  260.8          251.1           251.2   0.1
-``wd_data[671]``   FF                                  234.4          224.7           225.0   0.3
-``cmd_valid``      FF                                  288.7          279.0           279.3   0.3
-``cmd_addr[31]``   FF                                  314.4          304.7           305.0   0.3
-``cmd_flush``      FF                                  253.1          243.5           243.7   0.2
-``snp_ready``      FF                                  267.6          257.9           258.2   0.3
-``cfg_bvalid``     FF                                  229.5          226.6           226.7   0.1
-``cfg_rdata[31]``  FF                                  233.2          230.4           230.4   0.0
-``cfg_irq``        FF                                  222.1          219.2           219.3   0.1
+``rr_valid``       SS     100.4          101.9         -1.5           25.6            25.7    0.1
+``rr_tag[0]``      SS     109.3          218.8         -109.5         -82.0           -82.1   -0.1
+``rr_data[0]``     SS     97.8           227.5         -129.7         -102.2          -102.2  0.0
+``rr_data[639]``   SS     101.6          225.5         -123.9         -96.4           -96.5   -0.1
+``wd_ready``       SS     252.1          113.2         138.9          165.4           165.3   -0.1
+``cmd_ready``      SS     299.4          229.6         69.8           96.5            96.6    0.1
+``cmd_flush_ack``  SS     113.0          237.5         -124.5         -97.1           -97.2   -0.1
+``snp_valid``      SS     258.7          235.1         23.6           50.2            51.8    1.6
+``snp_addr[31]``   SS     327.6          235.1         92.5           118.9           119.4   0.5
+``rst_n``          SS     300.9          211.5         89.4           107.0           106.9   -0.1
+``cfg_awvalid``    SS     130.2          231.3         -101.1         -101.0          -101.0  0.0
+``cfg_araddr[11]`` SS     480.4          230.6         249.8          250.2           259.2   9.0
+``cfg_wdata[31]``  SS     103.5          231.4         -127.9         -128.1          -128.1  0.0
+``cfg_rready``     SS     114.2          231.4         -117.2         -117.1          -116.6  0.5
+``cfg_rst_n``      SS     240.8          210.6         30.2           30.0            40.6    10.6
+``wd_valid``       SS                                  497.5          461.3           461.4   0.1
+``wd_tag[0]``      SS                                  543.9          507.6           508.2   0.6
+``wd_data[0]``     SS                                  446.8          410.5           410.8   0.3
+``wd_data[671]``   SS                                  429.9          393.7           394.0   0.3
+``cmd_valid``      SS                                  484.4          448.1           448.6   0.5
+``cmd_addr[31]``   SS                                  546.3          510.0           510.4   0.4
+``cmd_flush``      SS                                  466.9          430.6           431.0   0.4
+``snp_ready``      SS                                  499.2          462.9           463.1   0.2
+``cfg_bvalid``     SS                                  412.2          406.5           406.5   0.0
+``cfg_rdata[31]``  SS                                  431.6          425.8           425.9   0.1
+``cfg_irq``        SS                                  421.0          415.3           415.4   0.1
+``rr_valid``       FF     52.1           59.0          -6.8           2.9             2.8     -0.1
+``rr_tag[0]``      FF     60.0           128.4         -68.3          -58.3           -58.2   0.1
+``rr_data[0]``     FF     54.8           136.0         -81.1          -71.1           -71.1   0.0
+``rr_data[639]``   FF     51.0           134.4         -83.4          -73.3           -73.3   0.0
+``wd_ready``       FF     142.1          67.7          74.4           83.7            83.6    -0.1
+``cmd_ready``      FF     176.5          135.0         41.5           50.9            51.3    0.4
+``cmd_flush_ack``  FF     59.8           138.4         -78.6          -68.8           -68.8   0.0
+``snp_valid``      FF     158.4          136.1         22.4           31.7            31.6    -0.1
+``snp_addr[31]``   FF     192.7          136.1         56.6           65.8            65.7    -0.1
+``rst_n``          FF     175.5          124.0         51.5           56.6            56.6    0.0
+``cfg_awvalid``    FF     71.4           139.2         -67.8          -67.5           -67.5   0.0
+``cfg_araddr[11]`` FF     281.6          138.9         142.7          143.0           149.0   6.0
+``cfg_wdata[31]``  FF     55.6           140.1         -84.5          -84.2           -84.2   0.0
+``cfg_rready``     FF     61.6           139.3         -77.6          -77.7           -77.5   0.2
+``cfg_rst_n``      FF     132.9          126.9         6.0            6.2             6.5     0.3
+``wd_valid``       FF                                  273.0          259.5           259.6   0.1
+``wd_tag[0]``      FF                                  294.8          281.2           281.5   0.3
+``wd_data[0]``     FF                                  248.6          235.0           235.2   0.2
+``wd_data[671]``   FF                                  238.6          225.1           225.3   0.2
+``cmd_valid``      FF                                  280.2          266.6           266.9   0.3
+``cmd_addr[31]``   FF                                  298.1          284.5           284.8   0.3
+``cmd_flush``      FF                                  254.3          240.7           241.0   0.3
+``snp_ready``      FF                                  272.2          258.6           258.7   0.1
+``cfg_bvalid``     FF                                  232.5          229.7           229.8   0.1
+``cfg_rdata[31]``  FF                                  241.4          238.6           238.6   0.0
+``cfg_irq``        FF                                  237.5          234.6           234.7   0.1
 ================== ====== ============== ============= ============== =============== ======= ==========
 
 The columns of the flat block show how the views are built. The path less
 the clock latency gives the requirement, so the latency of the block's trees
 is folded into each arc. The driver that the sign-off puts on every input,
 BUFx4_ASAP7_75t_L, adds to the data path and to the latency of both clocks.
-At SS it moves the requirements by up to 16 ps and the outputs by 23 ps on
-clk and 6 ps on cfg_clk, and your own drivers take its place. Without it, the
+At SS it moves the requirements of the clk inputs above by 18 to 28 ps and
+those of the cfg_clk inputs by less than 1 ps, and the outputs by 36 ps on
+clk and 6 ps on cfg_clk. Your own drivers take its place. Without it, the
 views equal the flat block within 1 ps on every port with arcs (1,552 at
 each corner), except on these, where the views ask for more:
 
 ============ ===== ============================================ ================
 Corner       Ports Ports where the view demands more            Largest
 ============ ===== ============================================ ================
-SS           9     ``cfg_araddr[11:8]``, ``cfg_araddr[4]``,     10.3 ps
-                   ``cfg_araddr[1]``, ``snp_addr[4:3]``,        (cfg_araddr[11])
-                   cfg_rst_n
-FF           44    ``snp_addr[31:0]``, snp_valid,               7.8 ps
-                   ``cfg_araddr[11:1]``                         (cfg_araddr[11])
+SS           19    ``cfg_araddr[11:0]``, cfg_rst_n,             10.6 ps
+                   ``snp_addr[6:5]``, ``snp_addr[3:2]``,        (cfg_rst_n)
+                   snp_valid, ``scan_out[9]``
+FF           16    ``cfg_araddr[11:0]``, ``snp_addr[6:5]``,     6.6 ps
+                   ``snp_addr[3:2]``                            (cfg_araddr[0])
 ============ ===== ============================================ ================
 
-Release 1.0 showed it on 44 ports at SS (up to 12.6 ps) and 47 at FF (up to
-8.5 ps), and on the layout of commit 3548577 the same ports did, and their paths
-were traced to cells with two inputs on one net, such as an OA332x1 of the
-cfg_araddr decode and an AO331x1 behind snp_valid. The layout tool, which
-writes the views, adds a delay for inputs that switch together (9.2 ps on
-that OA332x1 at SS), and the sign-off timer does not. The views are
-therefore more demanding than the sign-off on those ports, never less. This
-stays open: views written by openroad from the same DEF, parasitics and
+On no port does the view ask for more than 0.2 ps less than the flat block.
+Release 1.0's views asked for more on 44 ports at SS (up to 12.6 ps) and 47
+at FF (up to 8.5 ps), and on the layout of commit 3548577 the same ports
+did. Their paths were traced to cells with two inputs on one net, such as an
+OA332x1 of the cfg_araddr decode and an AO331x1 behind snp_valid. The layout
+tool, which writes the views, adds a delay for inputs that switch together
+(9.2 ps on that OA332x1 at SS), and the sign-off timer does not. The views
+are therefore more demanding than the sign-off on those ports, never less.
+This stays open. Views written by openroad from the same DEF, parasitics and
 constraints fold the late derate into their clock-to-output arcs, and timed
 as above they read every port up to 31 ps off (outputs 28 ps slower at SS),
 so they were not kept.
 
+The 1.2 GHz grade
+-----------------
+
+Release 2.0 adds a grade with clk at 833 ps (1.2 GHz) and cfg_clk at
+1666 ps. Its functional constraints are constraints/dse_1200_func.sdc, which
+sets the core period and the read-return, write-data and scheduler budgets
+and then reads constraints/dse_func.sdc. Read alone, constraints/dse_func.sdc
+gives the 1.0625 GHz grade. The shift constraints, constraints/dse_shift.sdc,
+serve both grades. The clocks and budgets of both grades are given under
+Clocks and Port timing, and the layout was built with this grade's.
+
+Every port register must receive its clock within 5% of the period of the
+mean arrival over its clock's port registers. At 833 ps this bar is 41.65 ps
+on clk and 83.3 ps on cfg_clk, against 47.05 ps and 94.1 ps at 941 ps. The
+clock check of the sign-off run at 1.2 GHz gives these arrivals at the 2,971
+port registers on clk and the 129 on cfg_clk, in ps:
+
+======= ====== ============ ============ ============== =======
+Clock   Corner Mean arrival Earliest     Port register  Bar
+                            arrival      skew
+======= ====== ============ ============ ============== =======
+clk     SS     257.0        228.2        28.8           41.65
+clk     TT     188.2        167.2        21.0           41.65
+clk     FF     150.7        133.7        17.0           41.65
+cfg_clk SS     249.3        247.5        1.7            83.3
+cfg_clk TT     186.2        184.5        1.8            83.3
+cfg_clk FF     149.9        148.0        1.9            83.3
+======= ====== ============ ============ ============== =======
+
+The earliest register on clk is ``u_datapath.u_ingress.tag[5]`` at every
+corner, on the early read-return branch, and on cfg_clk
+``u_control.u_regfile.cfg_rdata[9]``. No port register lies over the bar.
+
+The table below gives the block's power on the workload at TT by group, in
+mW, for release 2.0 at 1.2 GHz and for release 1.2 at 1.0625 GHz on its own
+layout. The 2.0 figures are from ``make power-breakdown`` on the sign-off run
+at 1.2 GHz in the working build. Release 1.2's are release 1.1's
+(runs/recovery_1.1.rst), since release 1.2 kept that layout, and its record
+run gave the same 65.32 mW. The spare cells are counted in their groups.
+
+============================== =============== ============= ==========
+Group                          1.2, 1.0625 GHz 2.0, 1.2 GHz  Change
+============================== =============== ============= ==========
+Macros                         29.90           33.61         +3.71
+Flops                          15.57           17.82         +2.25
+Clock tree buffers             6.06            6.69          +0.63
+Clock gates                    0.83            0.98          +0.15
+Hold buffers                   0.32            0.45          +0.13
+Repair buffers                 3.16            3.55          +0.39
+Inverters                      3.74            4.30          +0.56
+Data-path logic                5.73            6.60          +0.87
+All                            65.32           73.98         +8.66
+Energy a line                  122.93 pJ       123.25 pJ     +0.3%
+============================== =============== ============= ==========
+
+The block takes a line every two cycles, so the energy a line is the power
+times two periods. At 1.2 GHz the power rises by 13.3% for a clock 13.0%
+faster, and a line costs 0.3% more than in release 1.2. On the same layout
+at 1.0625 GHz the block draws 65.66 mW, 0.5% more than release 1.2, and a
+line costs 123.58 pJ. The leakage over the longer period makes a line dearer
+there than at 1.2 GHz.
+
+For you as the chip integrator, release 2.0 differs from release 1.2 in
+these points:
+
+=================== ===========================================================
+Item                Release 2.0 against release 1.2
+=================== ===========================================================
+Layout              A new layout of the same RTL, placed, clocked and routed
+                    in full
+Views               New netlist, GDS, SPEF and timing views. The SDC views
+                    hold the 1.2 GHz grade.
+``dse.lef``         The outline and all 1,591 pins, the supply pins among
+                    them, are equal in order, direction, use, layers and
+                    shapes (``make view-diff``). The obstructions differ,
+                    with 32,194 shapes against 26,428.
+Clock latency       clk 257, 188 and 151 ps at SS, TT and FF, against 235,
+                    174 and 140 ps. cfg_clk 249, 186 and 150 ps, against
+                    241, 182 and 148 ps.
+Read-return branch  The early read-return branch leads the mean by at most
+                    the port register skew bar less 5 ps, which the clock
+                    tree stage derives from the period (36.65 ps at 833 ps),
+                    against 42 ps set for 941 ps.
+Hold buffers        1,530 against 1,262 (table below)
+Utilization, SLVT   53.4% over the core L and SLVT 9.5% of the placed
+                    cells, against 53.2% and 5.4%
+                    (``make check-floorplan-final``)
+Spare cells         None used, against one AO22x1 in release 1.2
+=================== ===========================================================
+
+A chip floorplan built on release 1.2 keeps its place for the block, its pin
+connections and its supply. Replace every view, balance the chip's clocks to
+the new latencies, and check the chip's wiring over the block against the
+new obstructions.
+
+The clock tree stage clocks the gate of the read-return registers from a
+buffer of its own, so that its registers reach the clock ahead of the mean
+and the read-return inputs need fewer hold buffers. It aims at the bar less
+2 ps (39.65 ps) and keeps every register of the branch within the bar less
+5 ps on the estimated tree. In release 2.0 the branch takes the root net
+through a BUFx2_ASAP7_75t_L, 24.7 ps ahead of the mean at SS on the
+estimated tree, and its earliest register reads 28.8 ps ahead at sign-off,
+against 38.3 ps in release 1.2. The branch leads by less, so the read-return
+inputs take more hold buffers. The hold buffers by endpoint group on the
+final layout (``make hold-groups``):
+
+======================================= ============ ==========
+Endpoint group                          1.1 and 1.2  2.0
+======================================= ============ ==========
+Read-return input to ingress D          415          965
+Register to register D or gate enable   725          276
+Register to macro input                 40           204
+Scan shift, register Q to scan SI       40           42
+Configuration write data input          31           28
+Scan input                              9            12
+Read-return tag input                   2            3
+All                                     1,262        1,530
+======================================= ============ ==========
+
+The routed ECO of release 2.0 added 36 of its hold buffers.
+
 Changes in release 1.2
 ----------------------
+
+This section is release 1.2's. It describes release 1.2's own layout, the
+metal change on release 1.1's layout, which ``make eco-layout`` and ``make
+eco-views`` build in a checkout of its commit c319f29. Release 2.0 keeps
+release 1.2's RTL, and with it the function below, but not this layout.
 
 Release 1.2 changes one function. Every uncorrectable line now sets
 IRQ_STATUS.UNCORRECTABLE as BASE_LINE moves past it, whether the log takes
@@ -577,5 +763,5 @@ The sign-off figures of the block did not move. The record run of release
 1.2 (``make signoff`` from a clean checkout of commit 87317d0) gave release
 1.1's setup of +46.7 ps at SS, hold of +2.2 ps at FF and +10.8 ps at SS, port
 register skew of 38.3 ps, 65.32 mW on the workload at TT and 0.59% and 0.54%
-of drop. The views and port figures above are from the working build of
-commit 2798911, whose final layout is the record run's.
+of drop. Release 1.2's view and port figures were taken in the working build
+of commit 2798911, whose final layout is the record run's.

@@ -5,7 +5,9 @@ Each row is one run of the flow from a committed state. Slack is at SS in
 func, and after routing it is the sign-off command's figure where that was
 run. Hold before the clock tree uses ideal clocks, and after routing it is
 the sign-off command's figure at FF where that was run; figures marked f are
-the flow's own, where the sign-off command was not run to the end. Area
+the flow's own, where the sign-off command was not run to the end (for the
+routed rows of runs/speed_1200.rst, before the routed repair). From commit
+ddb4f47 on, slack is at 833 ps, the 1.2 GHz grade. Area
 counts cells and macros, and from commit 5a57f53 on cells and area include
 the spare cells.
 
@@ -33,4 +35,9 @@ a930ddc    release      +46.7     0.0       +2.2     0        0          56335 1
 1acfea3    metal ECO    +46.7     0.0       +2.2     0        0          56335 16710    release_1.2.rst
 b53abac    routed       +32.1 f   0.0 f     +2.4 f   0        0          56109 16708    release_1.2.rst
 87317d0    metal ECO    +46.7     0.0       +2.2     0        0          56335 16710    release_1.2.rst
+ddb4f47    placement    -76.4     -7773.7   4.0      0        not run    54150 16483    speed_1200.rst
+b260574    placement    -23.2     -656.3    4.1      0        not run    54191 16489    speed_1200.rst
+b260574    routed       +20.6 f   0.0 f     -7.6 f   0        0          55734 16670    speed_1200.rst
+b028105    placement    -42.2     -2744.6   4.3      0        not run    54861 16549    speed_1200.rst
+b028105    routed       +14.8 f   0.0 f     -5.6 f   0        0          56283 16738    speed_1200.rst
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================
