@@ -97,9 +97,32 @@ Frozen is not applicable, since neither configuration freezes anything.
 Release runs
 ------------
 
-The release runs of both configurations at the commit that records the
-record runs had not ended when that commit was made. Their verdicts follow
-in the next commit of this record.
+The record runs' checkout was brought to commit 31443dc, which adds the
+record runs' runs/signoff.csv and picture, this record and the README, and
+changes no input of the layout: ``make layout views`` there found every
+stage's inputs unchanged and ran none again, and the final DEF kept its
+SHA-256. ``signoff run signoff/dse_1200.toml --release --out
+build/signoff/release_1200`` took 34 minutes and then ``signoff run
+signoff/dse.toml --release --out build/signoff/release_dse`` 32, and they
+ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  clocks       16 of 16 items passed, 1828 s
+    PASS  faults       2 of 2 items passed, 216 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dse_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  clocks       16 of 16 items passed, 1707 s
+    PASS  faults       2 of 2 items passed, 210 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Nothing was pending, and each run's figures agreed with its record.
+CI (.ci/run) passed on a clean clone of commit 1145fa8 with an empty HOME
+in 8.5 minutes, with the 1.2 GHz configuration's function checks, the flow
+through placement, the placed netlist's proof, the early sign-off at
+1.2 GHz, the feed points and the floorplan check on bad inputs.
 
 Own checks
 ----------

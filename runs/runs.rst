@@ -40,4 +40,5 @@ b260574    placement    -23.2     -656.3    4.1      0        not run    54191 1
 b260574    routed       +20.6 f   0.0 f     -7.6 f   0        0          55734 16670    speed_1200.rst
 b028105    placement    -42.2     -2744.6   4.3      0        not run    54861 16549    speed_1200.rst
 b028105    routed       +14.8 f   0.0 f     -5.6 f   0        0          56283 16738    speed_1200.rst
+99171ee    release      +21.6     0.0       +1.2     0        0          56673 16771    release_2.0.rst
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================

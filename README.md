@@ -62,11 +62,16 @@ grade's column.
 
 ## Release 2.0
 
-Release 2.0 is the commit "Record release 2.0", which brings the record
-runs above into `runs/signoff.csv` and changes no input of the layout. Its
-release runs, `signoff run signoff/dse_1200.toml --release` and `signoff run
-signoff/dse.toml --release` in the record runs' checkout at that commit, had
-not ended when it was made; the README names their verdicts once they have
+Release 2.0 is commit 31443dc, which brings the record runs above into
+`runs/signoff.csv` and changes no input of the layout. The release runs in
+the record runs' checkout at that commit, `signoff run signoff/dse_1200.toml
+--release` (34 minutes) and then `signoff run signoff/dse.toml --release`
+(32 minutes), ended:
+
+    SIGNOFF PASS dse_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with nothing pending and the record compared, 20 of 20 items each
 (runs/release_2.0.rst, Release runs). `make signoff` builds the
 layout from the RTL, writes the views and the picture, signs the layout off
 with `signoff/dse_1200.toml` and then `signoff/dse.toml`, each into
