@@ -3,6 +3,31 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Products
+# dse is release 2.0's L, judged at both grades; dse_rect is its rectangular
+# derivative at 1.2 GHz. Both come from the same netlist. Each layout lives in
+# build/PRODUCT, and the flow reads flow/product_PRODUCT.tcl over the common
+# settings for any product but dse. make PRODUCT=dse_rect TARGET builds or
+# checks the derivative.
+PRODUCTS ?= dse dse_rect
+PRODUCT ?= dse
+ifeq ($(filter $(PRODUCT),dse dse_rect),)
+$(error PRODUCT must be dse or dse_rect, not $(PRODUCT))
+endif
+export DSE_PRODUCT := $(PRODUCT)
+FLOW_DIR := build/$(PRODUCT)
+PRODUCT_SETTINGS := $(wildcard flow/product_$(PRODUCT).tcl)
+ifeq ($(PRODUCT),dse)
+PRODUCT_CONFIGS := signoff/dse_1200.toml signoff/dse.toml
+POWER_SOURCES_TOML := signoff/dse_power.toml
+PICTURE_NAME := dse
+else
+PRODUCT_CONFIGS := signoff/$(PRODUCT).toml
+POWER_SOURCES_TOML := signoff/$(PRODUCT)_power.toml
+PICTURE_NAME := $(PRODUCT)
+endif
+PRODUCT_SIGNOFF_DIR := build/signoff/$(basename $(notdir $(firstword $(PRODUCT_CONFIGS))))
+
 include tools/tools.mk
 -include mk/flow.mk
 -include mk/layout.mk

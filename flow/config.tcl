@@ -21,6 +21,10 @@ set slvt_share_max 0.25
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # Outline
+# Release 2.0's product is the L. A derivative's settings file names its own
+# shape (flow/product_dse_rect.tcl).
+set outline_shape L
+
 # The outline is frozen with the RTL at 293.76 x 146.88 um, sized then for
 # 52% utilization. A smaller netlist keeps it and fills less of the L.
 set outline_height 146.88

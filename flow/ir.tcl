@@ -40,8 +40,18 @@ set height [expr {double([$die yMax]) / $dbu}]
 set top_row_centre [expr {$height - $core_margin - 21.0}]
 set origin_y [expr {fmod($top_row_centre, $bump_pitch)}]
 set origin_x [expr {$bump_pitch / 2.0}]
+
+# Keep the L's bump grid on a derivative
+# A derivative names the L's origin, and its footprints are clipped to the
+# die: a bump counts when its centre lies over the die.
+if {[info exists bump_origin]} {
+    lassign $bump_origin origin_x origin_y
+}
 proc footprint_inside {x y} {
     global width height bump_size
+    if {[info exists ::bump_clip] && $::bump_clip} {
+        return [expr {$x > 0 && $x < $width && $y > 0 && $y < $height}]
+    }
     set half [expr {$bump_size / 2.0}]
     foreach corner_x [list [expr {$x - $half}] [expr {$x + $half}]] {
         foreach corner_y [list [expr {$y - $half}] [expr {$y + $half}]] {
@@ -160,7 +170,20 @@ foreach net {VDD VSS} {
     set stream [open $source_file w]
     foreach point [dict get $sources $net] {
         lassign $point x y
-        puts $stream [format "%.3f, %.3f, %.3f, %.3f" $x $y $bump_size $voltage]
+        set size $bump_size
+        if {[info exists bump_clip] && $bump_clip} {
+            # A clipped footprint feeds from the square at the middle of
+            # the part over the die
+            set half [expr {$bump_size / 2.0}]
+            set x0 [expr {max(0.0, $x - $half)}]
+            set x1 [expr {min($width, $x + $half)}]
+            set y0 [expr {max(0.0, $y - $half)}]
+            set y1 [expr {min($height, $y + $half)}]
+            set x [expr {($x0 + $x1) / 2.0}]
+            set y [expr {($y0 + $y1) / 2.0}]
+            set size [expr {min($x1 - $x0, $y1 - $y0)}]
+        }
+        puts $stream [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $voltage]
     }
     close $stream
     set_pdnsim_net_voltage -net $net -voltage $voltage

@@ -68,8 +68,13 @@ proc spread_on_horizontal_edge {names x_start x_end y inward} {
 }
 
 # Spread pins along a vertical edge
-proc spread_on_vertical_edge {names y_start y_end x inward} {
+# An edge that faces inward stands back by the notch's setback unless the
+# caller gives its own, as the die's right edge does with none.
+proc spread_on_vertical_edge {names y_start y_end x inward {setback ""}} {
     global vertical_edge_layers pin_depth notch_pin_setback
+    if {$setback eq ""} {
+        set setback $notch_pin_setback
+    }
     set count [llength $names]
     if {!$count} {
         return
@@ -79,7 +84,7 @@ proc spread_on_vertical_edge {names y_start y_end x inward} {
     foreach name $names {
         set layer [lindex $vertical_edge_layers [expr {$index % [llength $vertical_edge_layers]}]]
         set y [snap_to_track $layer [expr {$y_start + ($index + 0.5) * $step}] y]
-        set centre [expr {$x + $inward * ($pin_depth / 2.0 + ($inward < 0 ? $notch_pin_setback : 0.0))}]
+        set centre [expr {$x + $inward * ($pin_depth / 2.0 + ($inward < 0 ? $setback : 0.0))}]
         place_pin -pin_name $name -layer $layer -location [list $centre $y] -pin_size [list $pin_depth [layer_width $layer]]
         incr index
     }
@@ -127,30 +132,56 @@ foreach clock [ports_matching $pin_block {clk|cfg_clk}] {
     set clock_x [expr {$clock_x + 1.0}]
 }
 
-# Place command pins on the notch floor
-# They sit between the inner corner and the first macro of the right row.
-set command_pins [ports_matching $pin_block {cmd_.*}]
-set command_end [expr {$half_width + $right_row_offset}]
-spread_on_horizontal_edge [lsort -dictionary $command_pins] [expr {$half_width + 1.0}] $command_end $half_height -1
+if {$outline_shape eq "rect"} {
+    # Place the command and snoop pins on the right edge
+    # They stand on the die edge itself, so they need no setback.
+    set command_pins [concat [lsort -dictionary [ports_matching $pin_block {cmd_.*}]] \
+        [lsort -dictionary [ports_matching $pin_block {snp_.*}]]]
+    spread_on_vertical_edge $command_pins [expr {$right_pins_centre - $right_pins_span / 2.0}] \
+        [expr {$right_pins_centre + $right_pins_span / 2.0}] $width -1 0.0
 
-# Place snoop pins on the notch wall
-set snoop_pins [ports_matching $pin_block {snp_.*}]
-set snoop_end [expr {$half_height + 2.0 + [llength $snoop_pins] * $side_pin_pitch}]
-spread_on_vertical_edge [lsort -dictionary $snoop_pins] [expr {$half_height + 1.0}] $snoop_end $half_width -1
+    # Place the left edge
+    # Scan and the core reset run low beside the bottom strip, as on the L. The
+    # configuration port is centred on the band under the macro row.
+    set scan_pins [concat [ports_matching $pin_block {rst_n|scan_en}] \
+        [bits_in_order [ports_matching $pin_block {scan_in\[[0-9]+\]}]] \
+        [bits_in_order [ports_matching $pin_block {scan_out\[[0-9]+\]}]]]
+    set config_pins [lsort -dictionary [ports_matching $pin_block {cfg_.*}]]
+    set config_pins [lsearch -all -inline -not -exact $config_pins cfg_clk]
+    set scan_end [expr {$core_margin + 1.0 + [llength $scan_pins] * $side_pin_pitch}]
+    spread_on_vertical_edge $scan_pins [expr {$core_margin + 1.0}] $scan_end 0 1
+    set config_start [expr {$config_pins_centre - [llength $config_pins] * $side_pin_pitch / 2.0}]
+    set config_end [expr {$config_pins_centre + [llength $config_pins] * $side_pin_pitch / 2.0}]
+    if {$config_start < $scan_end} {
+        error [format "pins: configuration pins from %.2f um overlap the scan pins up to %.2f um" $config_start $scan_end]
+    }
+    spread_on_vertical_edge $config_pins $config_start $config_end 0 1
+} else {
+    # Place command pins on the notch floor
+    # They sit between the inner corner and the first macro of the right row.
+    set command_pins [ports_matching $pin_block {cmd_.*}]
+    set command_end [expr {$half_width + $right_row_offset}]
+    spread_on_horizontal_edge [lsort -dictionary $command_pins] [expr {$half_width + 1.0}] $command_end $half_height -1
 
-# Place the left edge
-# Scan and the core reset run low beside the bottom strip. The configuration
-# port sits higher, beside the register file.
-set scan_pins [concat [ports_matching $pin_block {rst_n|scan_en}] \
-    [bits_in_order [ports_matching $pin_block {scan_in\[[0-9]+\]}]] \
-    [bits_in_order [ports_matching $pin_block {scan_out\[[0-9]+\]}]]]
-set config_pins [lsort -dictionary [ports_matching $pin_block {cfg_.*}]]
-set config_pins [lsearch -all -inline -not -exact $config_pins cfg_clk]
-set scan_end [expr {$core_margin + 1.0 + [llength $scan_pins] * $side_pin_pitch}]
-spread_on_vertical_edge $scan_pins [expr {$core_margin + 1.0}] $scan_end 0 1
-set config_start [expr {$half_height - [llength $config_pins] * $side_pin_pitch / 2.0}]
-set config_end [expr {$half_height + [llength $config_pins] * $side_pin_pitch / 2.0}]
-spread_on_vertical_edge $config_pins $config_start $config_end 0 1
+    # Place snoop pins on the notch wall
+    set snoop_pins [ports_matching $pin_block {snp_.*}]
+    set snoop_end [expr {$half_height + 2.0 + [llength $snoop_pins] * $side_pin_pitch}]
+    spread_on_vertical_edge [lsort -dictionary $snoop_pins] [expr {$half_height + 1.0}] $snoop_end $half_width -1
+
+    # Place the left edge
+    # Scan and the core reset run low beside the bottom strip. The configuration
+    # port sits higher, beside the register file.
+    set scan_pins [concat [ports_matching $pin_block {rst_n|scan_en}] \
+        [bits_in_order [ports_matching $pin_block {scan_in\[[0-9]+\]}]] \
+        [bits_in_order [ports_matching $pin_block {scan_out\[[0-9]+\]}]]]
+    set config_pins [lsort -dictionary [ports_matching $pin_block {cfg_.*}]]
+    set config_pins [lsearch -all -inline -not -exact $config_pins cfg_clk]
+    set scan_end [expr {$core_margin + 1.0 + [llength $scan_pins] * $side_pin_pitch}]
+    spread_on_vertical_edge $scan_pins [expr {$core_margin + 1.0}] $scan_end 0 1
+    set config_start [expr {$half_height - [llength $config_pins] * $side_pin_pitch / 2.0}]
+    set config_end [expr {$half_height + [llength $config_pins] * $side_pin_pitch / 2.0}]
+    spread_on_vertical_edge $config_pins $config_start $config_end 0 1
+}
 
 # Check that every port has a place
 foreach bterm [$pin_block getBTerms] {

@@ -2,6 +2,23 @@
 
 source flow/config.tcl
 
+# Take a derivative's settings
+# The product dse, the L of release 2.0, has the settings above. A
+# derivative's own file is read over them, so the two layouts share every
+# setting that the derivative does not name.
+set product dse
+if {[info exists ::env(DSE_PRODUCT)] && $::env(DSE_PRODUCT) ne ""} {
+    set product $::env(DSE_PRODUCT)
+}
+if {$product ne "dse"} {
+    set product_settings flow/product_$product.tcl
+    if {![file exists $product_settings]} {
+        error "setup: no settings $product_settings for product $product"
+    }
+    puts "setup: settings of product $product from $product_settings"
+    source $product_settings
+}
+
 # Take the settings of a test run
 # A test names a file of changed settings, which is read over the flow's own.
 if {[info exists ::env(FLOW_CONFIG)] && $::env(FLOW_CONFIG) ne ""} {

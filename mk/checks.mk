@@ -8,13 +8,15 @@ OPENROAD_RUN ?= openroad -no_init -exit
 
 # Name the layouts under check
 # The chain order comes from the netlist written when the chains were
-# stitched. SCAN_NETLIST moves to build/dse/final/dse.v once routing exists.
-SCAN_NETLIST ?= build/dse/place/dse.v
-SCAN_REFERENCE ?= build/dse/place/dse.v
-SCAN_DIR ?= build/dse/scan_shift
+# stitched. SCAN_NETLIST moves to the final netlist once routing exists. The
+# product's layout is in FLOW_DIR; both products share the synthesized netlist.
+FLOW_DIR ?= build/dse
+SCAN_NETLIST ?= $(FLOW_DIR)/place/dse.v
+SCAN_REFERENCE ?= $(FLOW_DIR)/place/dse.v
+SCAN_DIR ?= $(FLOW_DIR)/scan_shift
 XCHECK_NETLIST ?= build/dse/synth/dse.v
-FINAL_DEF ?= build/dse/final/dse.def
-CHECK_LOG_DIR ?= build/dse/checks
+FINAL_DEF ?= $(FLOW_DIR)/final/dse.def
+CHECK_LOG_DIR ?= $(FLOW_DIR)/checks
 CHECK_THREADS ?= 4
 
 .PHONY: scan-shift xcheck xcheck-netlist check-floorplan-final checks-bad
@@ -35,7 +37,7 @@ xcheck:
 # Repeat the reset check on a netlist
 xcheck-netlist:
 	SIM_EXE=$(SIM_EXE) XCHECK_THREADS=$(CHECK_THREADS) XCHECK_NETLIST=$(XCHECK_NETLIST) \
-	    XCHECK_DIR=build/dse/xcheck_netlist tools/xcheck/run.sh
+	    XCHECK_DIR=$(FLOW_DIR)/xcheck_netlist tools/xcheck/run.sh
 
 # Hold the final layout to the floorplan, SLVT share and utilization over the L
 check-floorplan-final:

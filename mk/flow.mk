@@ -19,8 +19,9 @@ FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 PLACE_DIR := $(FLOW_DIR)/place
 
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_COMMON) flow/config.tcl flow/setup.tcl flow/floorplan.tcl \
-    flow/scan.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_INPUTS := $(FLOORPLAN_DIR)/dse.odb $(FLOW_SDC) $(FLOW_SDC_COMMON) flow/config.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/place.tcl
+    flow/scan.tcl flow/pins.tcl flow/pdn.tcl $(PRODUCT_SETTINGS)
+PLACE_INPUTS := $(FLOORPLAN_DIR)/dse.odb $(FLOW_SDC) $(FLOW_SDC_COMMON) flow/config.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/place.tcl \
+    $(PRODUCT_SETTINGS)
 
 .PHONY: path-classes synth-fresh floorplan place ir power-sources check-power-sources picture check-floorplan test-floorplan-bad ci-flow flow-inputs-changed
 
@@ -82,23 +83,25 @@ $(PLACE_DIR)/dse.odb: $(PLACE_DIR)/inputs.sha256
 # Static drop on the placed grid
 ir: $(PLACE_DIR)/ir.rpt
 
-$(PLACE_DIR)/ir.rpt: $(PLACE_DIR)/dse.odb flow/ir.tcl flow/config.tcl flow/setup.tcl
+$(PLACE_DIR)/ir.rpt: $(PLACE_DIR)/dse.odb flow/ir.tcl flow/config.tcl flow/setup.tcl $(PRODUCT_SETTINGS)
 	@echo "flow: static drop on the placed grid"
 	rm -f $@
 	PLACE_DB=$< STAGE_DIR=$(PLACE_DIR) $(PNR_RUN) flow/ir.tcl 2>&1 | tee $(PLACE_DIR)/ir.log
 	@test -s $@ || { echo "flow: drop analysis wrote no report"; exit 1; }
 
 # Feed points of the sign-off drop analysis
-# signoff/dse_power.toml is generated from the placed grid and committed, so
-# check-power-sources fails when the grid or the bumps move without it.
+# Each product's feed points (signoff/dse_power.toml for the L,
+# signoff/dse_rect_power.toml for the derivative) are generated from its
+# placed grid and committed, so check-power-sources fails when the grid or
+# the bumps move without them.
 power-sources: $(PLACE_DIR)/ir.rpt
-	cp $(PLACE_DIR)/power_sources.toml signoff/dse_power.toml
-	@echo "flow: wrote signoff/dse_power.toml"
+	cp $(PLACE_DIR)/power_sources.toml $(POWER_SOURCES_TOML)
+	@echo "flow: wrote $(POWER_SOURCES_TOML)"
 
 check-power-sources: $(PLACE_DIR)/ir.rpt
-	@cmp -s $(PLACE_DIR)/power_sources.toml signoff/dse_power.toml || \
-	    { echo "flow: signoff/dse_power.toml differs from the placed grid's feed points (make power-sources)"; exit 1; }
-	@echo "flow: signoff/dse_power.toml matches the placed grid"
+	@cmp -s $(PLACE_DIR)/power_sources.toml $(POWER_SOURCES_TOML) || \
+	    { echo "flow: $(POWER_SOURCES_TOML) differs from the placed grid's feed points (make power-sources)"; exit 1; }
+	@echo "flow: $(POWER_SOURCES_TOML) matches the placed grid"
 
 # Setup misses of the placed layout by path class
 # The table goes to $(FLOW_DIR)/path_classes/classes.rst, every failing

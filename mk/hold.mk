@@ -6,7 +6,7 @@ endif
 
 FLOW_DIR ?= build/dse
 HOLD_DIR ?= $(FLOW_DIR)/hold
-HOLD_SIGNOFF_DIR ?= build/signoff/dse
+HOLD_SIGNOFF_DIR ?= build/signoff/$(PRODUCT)
 
 .PHONY: hold-timing hold-correlation hold-groups
 

@@ -18,7 +18,8 @@ FINAL_DIR ?= $(FLOW_DIR)/final
 VIEWS_DIR ?= $(FLOW_DIR)/views
 LAYOUT_NOTES := $(FLOW_DIR)/route_notes.txt
 
-LAYOUT_SETTINGS := constraints/dse_func.sdc flow/config.tcl flow/setup.tcl flow/config_layout.tcl flow/extract.tcl tools/layout_options.tcl
+LAYOUT_SETTINGS := constraints/dse_func.sdc flow/config.tcl flow/setup.tcl flow/config_layout.tcl flow/extract.tcl tools/layout_options.tcl \
+    $(PRODUCT_SETTINGS)
 CTS_INPUTS := $(PLACED_DB) $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/cts.tcl flow/scan.tcl flow/spares.tcl flow/clock_branches.tcl
 ROUTE_INPUTS := $(CTS_DIR)/dse.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/route.tcl
 ECO_INPUTS := $(ROUTE_DIR)/dse.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/eco.tcl
@@ -234,11 +235,12 @@ test-layout-bad: $(CTS_DIR)/dse.odb $(FINAL_DIR)/dse.odb
 	@echo "layout: GDS merge refused missing layouts, as it must"
 
 # Picture of the routed layout for the README
+# Each product has its own, runs/layout/PRODUCT.png.
 picture-final: $(FINAL_DIR)/dse.odb flow/picture.tcl
 	@echo "layout: picture of the routed layout"
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/dse.def PICTURE_PNG=runs/layout/dse.png PICTURE_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/dse.def PICTURE_PNG=runs/layout/$(PICTURE_NAME).png PICTURE_WIRES=1 \
 	    PICTURE_WIDTH=600 $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(FINAL_DIR)/picture.log
-	@test -s runs/layout/dse.png || { echo "layout: no picture written"; exit 1; }
+	@test -s runs/layout/$(PICTURE_NAME).png || { echo "layout: no picture written"; exit 1; }
 
 # Compare the abstract with an earlier release's
 # VIEWS_BEFORE names the earlier release's views: release 1.2's are written
@@ -258,7 +260,7 @@ test-view-diff-bad:
 # Setup slack of the final layout by path class
 # The final database is timed at SS with the parasitics of a sign-off run of
 # the same layout (CLASS_SIGNOFF_DIR, its --out folder) and the built tree.
-CLASS_SIGNOFF_DIR ?= build/signoff/dse_1200
+CLASS_SIGNOFF_DIR ?= $(PRODUCT_SIGNOFF_DIR)
 CLASS_SDC ?= $(LAYOUT_SDC)
 
 .PHONY: path-classes-final

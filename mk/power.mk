@@ -5,7 +5,7 @@ include tools/tools.mk
 endif
 
 FLOW_DIR ?= build/dse
-POWER_SIGNOFF_DIR ?= build/signoff/dse
+POWER_SIGNOFF_DIR ?= build/signoff/$(PRODUCT)
 POWER_DIR ?= $(FLOW_DIR)/power_breakdown
 
 .PHONY: power-breakdown test-power-bad

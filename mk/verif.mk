@@ -1,9 +1,10 @@
 # Verification targets
 
-# The 1.2 GHz grade's configuration is the working one: the layout is built
-# to its constraints. make signoff also judges the layout at 1.0625 GHz.
-SIGNOFF_CONFIG := signoff/dse_1200.toml
-SIGNOFF_CONFIGS := signoff/dse_1200.toml signoff/dse.toml
+# A product's first configuration is its working one: the L is built to the
+# 1.2 GHz grade's constraints and judged at 1.0625 GHz as well, and the
+# derivative is judged at 1.2 GHz only. The Makefile names PRODUCT_CONFIGS.
+SIGNOFF_CONFIG := $(firstword $(PRODUCT_CONFIGS))
+SIGNOFF_CONFIGS := $(PRODUCT_CONFIGS)
 
 .PHONY: test lock-check early
 
@@ -13,40 +14,51 @@ test:
 
 # Hold the placed design's constraints and taps to the limits
 early:
-	signoff run $(SIGNOFF_CONFIG) --early build/dse/place/dse.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/dse.def
 
-# Build release 2.0 to GDS, then sign off at both grades and run the project's checks
-# The layout is built once with the 1.2 GHz grade's constraints, and the
-# sign-off command judges it with each configuration in a run of its own,
-# into build/signoff/NAME. Every step runs even when an earlier one fails,
-# and the target fails at the end if any did, so one run lists all the work
-# that is left.
+# Build both products to GDS, sign each off and run the project's checks
+# Each product in PRODUCTS is built once with the 1.2 GHz grade's
+# constraints into build/PRODUCT, and the sign-off command judges it with each
+# of its configurations in a run of its own, into build/signoff/NAME: the L
+# with signoff/dse_1200.toml and signoff/dse.toml, the derivative with
+# signoff/dse_rect.toml. The project's checks then run on each final layout.
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any did, so one run lists all the work that is left. PRODUCTS=dse or
+# PRODUCTS=dse_rect builds and judges one product alone.
 SIGNOFF_OUT_ROOT ?= build/signoff
 # Flags for the sign-off command, for example --release or --record, one at a time
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := ci-flow layout views check-power-sources picture-final
 SIGNOFF_CHECKS := scan-shift xcheck check-floorplan-final check-views equivalence-final
-SIGNOFF_CHECK_VARS := SCAN_NETLIST=build/dse/final/dse.v SCAN_REFERENCE=build/dse/place/dse.v \
-    FINAL_DEF=build/dse/final/dse.def EQ_FINAL_NETLIST=build/dse/final/dse.v
 
 .PHONY: signoff
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "signoff: make $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@failed=""; configs=""; \
+	for product in $(PRODUCTS); do \
+	    for step in $(SIGNOFF_STEPS); do \
+	        echo "signoff: make PRODUCT=$$product $$step"; \
+	        $(MAKE) --no-print-directory PRODUCT=$$product $$step || failed="$$failed $$product:$$step"; \
+	    done; \
+	    product_configs=$$($(MAKE) --no-print-directory -s PRODUCT=$$product product-configs); \
+	    for config in $$product_configs; do \
+	        name=$$(basename $$config .toml); configs="$$configs $$name"; \
+	        echo "signoff: sign-off command on $$config, results in $(SIGNOFF_OUT_ROOT)/$$name"; \
+	        signoff run $$config --out $(SIGNOFF_OUT_ROOT)/$$name $(SIGNOFF_FLAGS) | tee build/signoff_$$name.log; \
+	        [ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed sign-off:$$name"; \
+	    done; \
+	    for check in $(SIGNOFF_CHECKS); do \
+	        echo "signoff: make PRODUCT=$$product $$check"; \
+	        $(MAKE) --no-print-directory PRODUCT=$$product $$check SCAN_NETLIST=build/$$product/final/dse.v \
+	            SCAN_REFERENCE=build/$$product/place/dse.v FINAL_DEF=build/$$product/final/dse.def \
+	            EQ_FINAL_NETLIST=build/$$product/final/dse.v || failed="$$failed $$product:$$check"; \
+	    done; \
 	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    name=$$(basename $$config .toml); \
-	    echo "signoff: sign-off command on $$config, results in $(SIGNOFF_OUT_ROOT)/$$name"; \
-	    signoff run $$config --out $(SIGNOFF_OUT_ROOT)/$$name $(SIGNOFF_FLAGS) | tee build/signoff_$$name.log; \
-	    [ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed sign-off:$$name"; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    echo "signoff: make $$check"; \
-	    $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) || failed="$$failed $$check"; \
-	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    tail -n 1 build/signoff_$$(basename $$config .toml).log; \
+	for name in $$configs; do \
+	    tail -n 1 build/signoff_$$name.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# Name a product's sign-off configurations
+.PHONY: product-configs
+product-configs:
+	@echo $(PRODUCT_CONFIGS)
