@@ -340,3 +340,11 @@ proc report_stage {stage out_dir block start_time {extra {}}} {
         puts "$stage: $line"
     }
 }
+
+# Take a derivative's layout settings
+# A derivative's settings file is read again here, so that what it names
+# after placement stands over the layout settings above.
+if {[info exists product_settings]} {
+    puts "setup: layout settings of product $product from $product_settings"
+    source $product_settings
+}

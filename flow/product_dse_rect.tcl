@@ -67,3 +67,11 @@ set config_pins_centre 41.0
 # feeds the straps over the macro row's upper half.
 set bump_clip 1
 set bump_origin {12.5 24.8}
+
+# Routed hold pad
+# On release 2.0 the routed repair's final reading stood 1.1 ps above
+# sign-off's worst hold at FF, more than the 0.9 ps that set the L's 2 ps pad,
+# so sign-off kept 1.2 ps and the hand-off views 0.0 ps. The derivative's pad
+# covers the measured 1.1 ps, the 1 ps that the repair's own wires take, and
+# 1 ps so that the views keep hold at FF: 3 ps in all.
+set eco_hold_margin 3
