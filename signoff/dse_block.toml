@@ -1,16 +1,10 @@
-# What both speed grades of dse share: the layout, macros, scan, allowed
-# structures and planted faults. signoff/dse.toml (1.0625 GHz) and
-# signoff/dse_1200.toml (1.2 GHz) include it with their own limits, design
-# file and functional constraints, and judge the one layout of release 2.0.
+# What every configuration of dse shares: macros, scan, allowed structures
+# and planted faults. signoff/dse.toml (1.0625 GHz) and signoff/dse_1200.toml
+# (1.2 GHz) include it with the L's layout files (signoff/dse_files.toml), and
+# signoff/dse_rect.toml with the derivative's own, each with its own limits,
+# design file and functional constraints.
 
 related_clocks = [["clk", "cfg_clk"]]
-
-# Release 2.0 is one full-layer layout, built with the 1.2 GHz grade's
-# constraints
-[files]
-synth = "build/dse/synth/dse.v"
-def = "build/dse/final/dse.def"
-gds = "build/dse/final/dse.gds"
 
 [[macro]]
 name = "fakeram_256x64"
