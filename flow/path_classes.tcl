@@ -150,3 +150,39 @@ foreach stage [lsort -dictionary [dict keys $stages]] {
 }
 close $handle
 puts [format "path_classes: %d failing endpoints, worst setup slack %.1f ps" $total [worst_slack -max]]
+
+# Write the worst setup slack into and out of the macros
+# Paths into a macro end at its address, data and enable pins; paths out of
+# it start at its read data. Both are read whatever the window, so that the
+# line buffer's macro class shows its margin when it meets by more.
+set macro_inputs {}
+set macro_outputs {}
+foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst ref_name] ni $macro_masters} {
+        continue
+    }
+    foreach pin [get_pins -of_objects $inst] {
+        set direction [get_property $pin direction]
+        if {$direction eq "input" && [get_property $pin is_clock] == 0} {
+            lappend macro_inputs $pin
+        } elseif {$direction eq "output"} {
+            lappend macro_outputs $pin
+        }
+    }
+}
+if {![llength $macro_inputs] || ![llength $macro_outputs]} {
+    error "path_classes: no macro pins of $macro_masters found"
+}
+set into [find_timing_paths -path_delay max -to $macro_inputs -group_path_count 1]
+set out_of [find_timing_paths -path_delay max -through $macro_outputs -group_path_count 1]
+if {![llength $into] || ![llength $out_of]} {
+    error "path_classes: no timed path into or out of the macros"
+}
+set handle [open $out_dir/macro_paths.rst w]
+foreach {label path} [list into [lindex $into 0] out_of [lindex $out_of 0]] {
+    set line [format "line_buffer_macro %s worst setup slack %.1f ps, %s -> %s" $label [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts $handle $line
+    puts "path_classes: $line"
+}
+close $handle
