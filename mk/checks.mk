@@ -39,7 +39,7 @@ xcheck-netlist:
 	SIM_EXE=$(SIM_EXE) XCHECK_THREADS=$(CHECK_THREADS) XCHECK_NETLIST=$(XCHECK_NETLIST) \
 	    XCHECK_DIR=$(FLOW_DIR)/xcheck_netlist tools/xcheck/run.sh
 
-# Hold the final layout to the floorplan, SLVT share and utilization over the L
+# Hold the final layout to the floorplan, SLVT share and utilization over the core
 check-floorplan-final:
 	@echo "checks: floorplan check of $(FINAL_DEF)"
 	@mkdir -p $(CHECK_LOG_DIR)

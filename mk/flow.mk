@@ -23,7 +23,7 @@ FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_COMMON) flow/config.t
 PLACE_INPUTS := $(FLOORPLAN_DIR)/dse.odb $(FLOW_SDC) $(FLOW_SDC_COMMON) flow/config.tcl flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/place.tcl \
     $(PRODUCT_SETTINGS)
 
-.PHONY: path-classes synth-fresh floorplan place ir power-sources check-power-sources picture check-floorplan test-floorplan-bad ci-flow flow-inputs-changed
+.PHONY: path-classes congestion-picture synth-fresh floorplan place ir power-sources check-power-sources picture check-floorplan test-floorplan-bad ci-flow flow-inputs-changed
 
 # Hash a stage's inputs
 # The hash file is rewritten only when the content of an input or the command
@@ -124,6 +124,17 @@ $(PLACE_DIR)/dse.png: $(PLACE_DIR)/dse.odb flow/picture.tcl flow/setup.tcl
 	    $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(PLACE_DIR)/picture.log
 	@test -s $@ || { echo "flow: no picture written"; exit 1; }
 
+# Routing congestion map and bottom-edge pin step of the placed layout
+# The placed DEF is routed globally in openroad, the congestion heat map is
+# saved beside it (dse_congestion.png) and the overflow and the step of the
+# bottom pins on each half go to dse_congestion.txt.
+congestion-picture: SHELL := /bin/bash
+congestion-picture: .SHELLFLAGS := -o pipefail -ec
+congestion-picture: $(PLACE_DIR)/dse.odb flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/dse.def \
+	    $(PICTURE_RUN) flow/congestion_picture.tcl 2>&1 | tee $(PLACE_DIR)/congestion_picture.log | grep "^congestion:"
+	@test -s $(PLACE_DIR)/dse_congestion.png || { echo "flow: no congestion picture written"; exit 1; }
+
 # Hold the placed design to the floorplan and scan settings
 check-floorplan: $(PLACE_DIR)/dse.odb
 	@echo "flow: floorplan check of $(PLACE_DIR)/dse.def"
@@ -134,8 +145,8 @@ check-floorplan: $(PLACE_DIR)/dse.odb
 # and settings.
 FLOORPLAN_BAD_FLAGS ?=
 test-floorplan-bad: $(PLACE_DIR)/dse.odb
-	CHECK_DEF=$(PLACE_DIR)/dse.def DSE_NETLIST=$(FLOW_NETLIST) OPENROAD_RUN="$(OPENROAD_RUN)" PNR_RUN="$(PNR_RUN)" \
-	    tests/floorplan_bad/run.sh $(FLOORPLAN_BAD_FLAGS)
+	CHECK_DEF=$(PLACE_DIR)/dse.def BAD_DIR=$(FLOW_DIR)/floorplan_bad DSE_NETLIST=$(FLOW_NETLIST) OPENROAD_RUN="$(OPENROAD_RUN)" \
+	    PNR_RUN="$(PNR_RUN)" tests/floorplan_bad/run.sh $(FLOORPLAN_BAD_FLAGS)
 
 # Synthesis through global placement, as CI runs it
 ci-flow: synth

@@ -50,9 +50,21 @@ set width [expr {[$die_box xMax] / $dbu}]
 set height [expr {[$die_box yMax] / $dbu}]
 set half_width [expr {$width / 2.0}]
 set half_height [expr {$height / 2.0}]
-set expected_outline [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height]
-set outline_ok [expr {[llength $die_points] == [llength $expected_outline] && abs($width - $outline_aspect * $height) < 0.01 \
-    && abs($height - $outline_height) < 0.001}]
+if {$outline_shape eq "rect"} {
+    # Count sites and rows
+    set row_site [[lindex [$block getRows] 0] getSite]
+    set site_width [expr {[$row_site getWidth] / $dbu}]
+    set row_height [expr {[$row_site getHeight] / $dbu}]
+    set width_sites [expr {round($width / $site_width)}]
+    set height_rows [expr {round($height / $row_height)}]
+    set expected_outline [list 0 0 $width 0 $width $height 0 $height]
+    set outline_ok [expr {[llength $die_points] == [llength $expected_outline] \
+        && abs($width - $die_sites * $site_width) < 0.001 && abs($height - $die_rows * $row_height) < 0.001}]
+} else {
+    set expected_outline [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height]
+    set outline_ok [expr {[llength $die_points] == [llength $expected_outline] && abs($width - $outline_aspect * $height) < 0.01 \
+        && abs($height - $outline_height) < 0.001}]
+}
 foreach {x y} $expected_outline {
     set matched 0
     foreach {die_x die_y} $die_points {
@@ -62,11 +74,23 @@ foreach {x y} $expected_outline {
     }
     set outline_ok [expr {$outline_ok && $matched}]
 }
-report_check outline $outline_ok [format "%.2f x %.2f um, %d die vertices" $width $height [expr {[llength $die_points] / 2}]]
+if {$outline_shape eq "rect"} {
+    report_check outline $outline_ok [format "%.3f x %.3f um, %d die vertices, %d sites x %d rows (wanted %d x %d)" \
+        $width $height [expr {[llength $die_points] / 2}] $width_sites $height_rows $die_sites $die_rows]
+} else {
+    report_check outline $outline_ok [format "%.2f x %.2f um, %d die vertices" $width $height [expr {[llength $die_points] / 2}]]
+}
 
-# Check utilization over the L
-# The core is the die's L inset by the margin on every edge.
-set core_area [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) - $width * $height / 4.0}]
+# Check utilization over the core
+# The core is the die inset by the margin on every edge, and the L's core
+# leaves out the notch.
+if {$outline_shape eq "rect"} {
+    set core_area [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)}]
+    set core_name rectangle
+} else {
+    set core_area [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin) - $width * $height / 4.0}]
+    set core_name L
+}
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -87,8 +111,8 @@ foreach inst [$block getInsts] {
 set used [expr {($cell_area + $macro_area) / $core_area}]
 set ceiling [expr {$utilization + $utilization_growth}]
 report_check utilization [expr {$used <= $ceiling}] \
-    [format "%.1f%% over %.0f um2 of core L (at most %.1f%%)" \
-    [expr {100 * $used}] $core_area [expr {100 * $ceiling}]]
+    [format "%.1f%% over %.0f um2 of core %s (at most %.1f%%)" \
+    [expr {100 * $used}] $core_area $core_name [expr {100 * $ceiling}]]
 
 # Check macro masters and orientation
 set wrong_master [lmap inst $macros { if {[[$inst getMaster] getName] in $macro_masters} continue; $inst getName }]
@@ -103,26 +127,49 @@ foreach inst $macros {
 report_check macro_orientation [expr {![llength $wrong_orientation]}] \
     "allowed $macro_orientations, wrong: [join $wrong_orientation {, }]"
 
-# Check macros sit on their arm's far edge
-# A row may stand below the edge by less than the grid that puts its pins on
-# the M4 tracks.
-set left_top [expr {$height - $core_margin}]
-set right_top [expr {$half_height - $core_margin}]
-set rows [dict create left {} right {}]
-set off_edge {}
-foreach inst $macros {
-    set box [$inst getBBox]
-    set top [expr {[$box yMax] / $dbu}]
-    if {$top <= $left_top + 0.001 && $left_top - $top < $macro_grid && [$box xMax] / $dbu <= $half_width} {
-        dict lappend rows left $inst
-    } elseif {$top <= $right_top + 0.001 && $right_top - $top < $macro_grid && [$box xMin] / $dbu >= $half_width - $core_margin} {
-        dict lappend rows right $inst
-    } else {
-        lappend off_edge [$inst getName]
+if {$outline_shape eq "rect"} {
+    # Check macros stand in one row under the core's top edge
+    # The row's tops lie macro_row_drop below the edge, and less than one grid
+    # step lower again where the row was snapped to the M4 tracks.
+    set row_top [expr {$height - $core_margin - $macro_row_drop}]
+    set rows [dict create top {}]
+    set off_edge {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set top [expr {[$box yMax] / $dbu}]
+        if {$top <= $row_top + 0.001 && $row_top - $top < $macro_grid \
+                && [$box xMin] / $dbu >= $core_margin - 0.001 && [$box xMax] / $dbu <= $width - $core_margin + 0.001} {
+            dict lappend rows top $inst
+        } else {
+            lappend off_edge [$inst getName]
+        }
     }
+    report_check macro_rows [expr {![llength $off_edge]}] \
+        [format "%d in the row with tops at %.3f um, off edge: %s" [llength [dict get $rows top]] $row_top [join $off_edge {, }]]
+    set row_sides {top}
+} else {
+    # Check macros sit on their arm's far edge
+    # A row may stand below the edge by less than the grid that puts its pins on
+    # the M4 tracks.
+    set left_top [expr {$height - $core_margin}]
+    set right_top [expr {$half_height - $core_margin}]
+    set rows [dict create left {} right {}]
+    set off_edge {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set top [expr {[$box yMax] / $dbu}]
+        if {$top <= $left_top + 0.001 && $left_top - $top < $macro_grid && [$box xMax] / $dbu <= $half_width} {
+            dict lappend rows left $inst
+        } elseif {$top <= $right_top + 0.001 && $right_top - $top < $macro_grid && [$box xMin] / $dbu >= $half_width - $core_margin} {
+            dict lappend rows right $inst
+        } else {
+            lappend off_edge [$inst getName]
+        }
+    }
+    report_check macro_rows [expr {![llength $off_edge] && [llength [dict get $rows left]] == [llength [dict get $rows right]]}] \
+        "[llength [dict get $rows left]] in the left arm, [llength [dict get $rows right]] in the right, off edge: [join $off_edge {, }]"
+    set row_sides {left right}
 }
-report_check macro_rows [expr {![llength $off_edge] && [llength [dict get $rows left]] == [llength [dict get $rows right]]}] \
-    "[llength [dict get $rows left]] in the left arm, [llength [dict get $rows right]] in the right, off edge: [join $off_edge {, }]"
 
 # Check macro order by index
 proc macro_index {name} {
@@ -135,7 +182,7 @@ proc macro_index {name} {
     return -1
 }
 set order {}
-foreach side {left right} {
+foreach side $row_sides {
     set placed [lsort -real -index 0 [lmap inst [dict get $rows $side] { list [expr {[[$inst getBBox] xMin] / $dbu}] [macro_index [$inst getName]] }]]
     lappend order {*}[lmap entry $placed { lindex $entry 1 }]
 }
@@ -143,50 +190,93 @@ set expected {}
 for {set index 0} {$index < [llength $macros]} {incr index} {
     lappend expected $index
 }
-report_check macro_order [expr {$order eq $expected}] "left to right, left arm then right: $order"
+if {$outline_shape eq "rect"} {
+    report_check macro_order [expr {$order eq $expected}] "left to right: $order"
+} else {
+    report_check macro_order [expr {$order eq $expected}] "left to right, left arm then right: $order"
+}
 
-# Check channels in front of macro pins
-# R0 has its pins on the left edge and MY on the right. A pin edge faces
-# either the pin edge of its mirrored partner across one channel, or open core.
-set channel_faults {}
-set channel_count 0
-foreach side {left right} {
-    set row [lsort -real -index 0 [lmap inst [dict get $rows $side] { list [expr {[[$inst getBBox] xMin] / $dbu}] $inst }]]
-    set row [lmap entry $row { lindex $entry 1 }]
-    set count [llength $row]
-    for {set index 0} {$index < $count} {incr index} {
-        set inst [lindex $row $index]
-        set box [$inst getBBox]
-        if {[$inst getOrient] eq "MY"} {
-            set edge [expr {[$box xMax] / $dbu}]
-            set neighbour [lindex $row [expr {$index + 1}]]
-            set limit [expr {$side eq "left" ? $half_width - $core_margin : $width - $core_margin}]
-            set gap [expr {$neighbour eq "" ? $limit - $edge : [[$neighbour getBBox] xMin] / $dbu - $edge}]
-            set facing [expr {$neighbour ne "" && [$neighbour getOrient] eq "R0"}]
-        } else {
-            set edge [expr {[$box xMin] / $dbu}]
-            set neighbour [expr {$index ? [lindex $row [expr {$index - 1}]] : ""}]
-            set limit [expr {$side eq "left" ? $core_margin : $half_width - $core_margin}]
-            set gap [expr {$neighbour eq "" ? $edge - $limit : $edge - [[$neighbour getBBox] xMax] / $dbu}]
-            set facing [expr {$neighbour ne "" && [$neighbour getOrient] eq "MY"}]
+if {$outline_shape eq "rect"} {
+    # Check mirrored pairs across their channels
+    # Pair p holds macro 2p in MY and macro 2p+1 in R0, so that their pin edges
+    # face each other across one channel.
+    set by_index [dict create]
+    foreach inst $macros {
+        dict set by_index [macro_index [$inst getName]] $inst
+    }
+    set pair_count [llength $macro_channel_centres]
+    set channel_faults {}
+    set channel_count 0
+    if {[llength $macros] != 2 * $pair_count} {
+        lappend channel_faults "[llength $macros] macros for $pair_count pairs"
+    }
+    for {set pair 0} {$pair < $pair_count} {incr pair} {
+        set first [expr {2 * $pair}]
+        set second [expr {2 * $pair + 1}]
+        if {![dict exists $by_index $first] || ![dict exists $by_index $second]} {
+            lappend channel_faults "pair $pair lacks a macro"
+            continue
         }
-        if {$facing} {
+        set left_macro [dict get $by_index $first]
+        set right_macro [dict get $by_index $second]
+        set orientations "[$left_macro getOrient]|[$right_macro getOrient]"
+        if {$orientations ne "MY|R0"} {
+            lappend channel_faults "pair $pair $orientations"
+            continue
+        }
+        set gap [expr {([[$right_macro getBBox] xMin] - [[$left_macro getBBox] xMax]) / $dbu}]
+        if {abs($gap - $channel_width) > $channel_tolerance} {
+            lappend channel_faults [format "pair %d %.2f um" $pair $gap]
+            continue
+        }
+        incr channel_count
+    }
+    report_check macro_channels [expr {![llength $channel_faults]}] \
+        "$channel_count of $pair_count pairs MY|$channel_width um|R0, faults: [join $channel_faults {, }]"
+} else {
+    # Check channels in front of macro pins
+    # R0 has its pins on the left edge and MY on the right. A pin edge faces
+    # either the pin edge of its mirrored partner across one channel, or open core.
+    set channel_faults {}
+    set channel_count 0
+    foreach side {left right} {
+        set row [lsort -real -index 0 [lmap inst [dict get $rows $side] { list [expr {[[$inst getBBox] xMin] / $dbu}] $inst }]]
+        set row [lmap entry $row { lindex $entry 1 }]
+        set count [llength $row]
+        for {set index 0} {$index < $count} {incr index} {
+            set inst [lindex $row $index]
+            set box [$inst getBBox]
             if {[$inst getOrient] eq "MY"} {
+                set edge [expr {[$box xMax] / $dbu}]
+                set neighbour [lindex $row [expr {$index + 1}]]
+                set limit [expr {$side eq "left" ? $half_width - $core_margin : $width - $core_margin}]
+                set gap [expr {$neighbour eq "" ? $limit - $edge : [[$neighbour getBBox] xMin] / $dbu - $edge}]
+                set facing [expr {$neighbour ne "" && [$neighbour getOrient] eq "R0"}]
+            } else {
+                set edge [expr {[$box xMin] / $dbu}]
+                set neighbour [expr {$index ? [lindex $row [expr {$index - 1}]] : ""}]
+                set limit [expr {$side eq "left" ? $core_margin : $half_width - $core_margin}]
+                set gap [expr {$neighbour eq "" ? $edge - $limit : $edge - [[$neighbour getBBox] xMax] / $dbu}]
+                set facing [expr {$neighbour ne "" && [$neighbour getOrient] eq "MY"}]
+            }
+            if {$facing} {
+                if {[$inst getOrient] eq "MY"} {
+                    incr channel_count
+                }
+                if {abs($gap - $channel_width) > $channel_tolerance} {
+                    lappend channel_faults [format "%s %.2f um" [$inst getName] $gap]
+                }
+            } else {
                 incr channel_count
-            }
-            if {abs($gap - $channel_width) > $channel_tolerance} {
-                lappend channel_faults [format "%s %.2f um" [$inst getName] $gap]
-            }
-        } else {
-            incr channel_count
-            if {$gap < $channel_width - $channel_tolerance} {
-                lappend channel_faults [format "%s %.2f um" [$inst getName] $gap]
+                if {$gap < $channel_width - $channel_tolerance} {
+                    lappend channel_faults [format "%s %.2f um" [$inst getName] $gap]
+                }
             }
         }
     }
+    report_check macro_channels [expr {![llength $channel_faults]}] \
+        "$channel_count channels of $channel_width um, faults: [join $channel_faults {, }]"
 }
-report_check macro_channels [expr {![llength $channel_faults]}] \
-    "$channel_count channels of $channel_width um, faults: [join $channel_faults {, }]"
 
 # Check keep-outs around macros
 set intruders {}
@@ -209,7 +299,7 @@ report_check keep_outs [expr {![llength $intruders]}] \
 
 # Find the side of each port
 proc port_side {bterm} {
-    global dbu width height half_width half_height notch_pin_setback
+    global dbu width height half_width half_height notch_pin_setback outline_shape
     set box [$bterm getBBox]
     set x0 [expr {[$box xMin] / $dbu}]
     set y0 [expr {[$box yMin] / $dbu}]
@@ -220,6 +310,12 @@ proc port_side {bterm} {
     }
     if {abs($x0) < 0.001} {
         return left
+    }
+    if {$outline_shape eq "rect"} {
+        if {abs($x1 - $width) < 0.001} {
+            return right
+        }
+        return elsewhere
     }
     if {abs($y1 - $half_height + $notch_pin_setback) < 0.001 && $x0 >= $half_width - 0.001} {
         return notch
@@ -316,6 +412,37 @@ foreach clock {clk cfg_clk} {
 }
 report_check device_order [expr {![llength $order_faults]}] "$device_count device fields in order $sequence [join $order_faults {, }]"
 report_check clock_pins [expr {![llength $clock_faults]}] "clocks within [expr {$clock_pin_gap + 1.0}] um of the middle [join $clock_faults {, }]"
+
+# Check each macro stands above its devices
+# Macro k must overlap in x the bottom-edge pins of devices 2k and 2k+1.
+if {$outline_shape eq "rect"} {
+    set above_faults {}
+    foreach inst $macros {
+        set index [macro_index [$inst getName]]
+        set devices [list [expr {2 * $index}] [expr {2 * $index + 1}]]
+        set xs {}
+        foreach device $devices {
+            for {set bit 0} {$bit < 32} {incr bit} {
+                set pin [expr {32 * $device + $bit}]
+                lappend xs [pin_x $block "rr_data\[$pin\]"] [pin_x $block "wd_data\[$pin\]"]
+            }
+        }
+        if {$index < 0 || "" in $xs} {
+            lappend above_faults "[$inst getName] has no devices [join $devices { and }]"
+            continue
+        }
+        set xs [lsort -real $xs]
+        set box [$inst getBBox]
+        set macro_left [expr {[$box xMin] / $dbu}]
+        set macro_right [expr {[$box xMax] / $dbu}]
+        if {$macro_right <= [lindex $xs 0] || $macro_left >= [lindex $xs end]} {
+            lappend above_faults [format "macro %d at %.2f to %.2f um, devices %s at %.2f to %.2f um" \
+                $index $macro_left $macro_right [join $devices { and }] [lindex $xs 0] [lindex $xs end]]
+        }
+    }
+    report_check macro_devices [expr {![llength $above_faults] && [llength $macros] > 0}] \
+        "[expr {[llength $macros] - [llength $above_faults]}] of [llength $macros] macros over the pins of devices 2k and 2k+1, faults: [join [lrange $above_faults 0 4] {, }]"
+}
 
 # Follow a scan path through buffers
 # Returns the scan inputs and output ports that a net reaches, past buffers

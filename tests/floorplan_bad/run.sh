@@ -4,11 +4,12 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 here=tests/floorplan_bad
-layout=${CHECK_DEF:-build/dse/place/dse.def}
+product=${DSE_PRODUCT:-dse}
+layout=${CHECK_DEF:-build/$product/place/dse.def}
 netlist=${DSE_NETLIST:-build/dse/synth/dse.v}
 constraints=constraints/dse_func.sdc
 openroad_run=${OPENROAD_RUN:-openroad -no_init -exit}
-work=${BAD_DIR:-build/dse/floorplan_bad}
+work=${BAD_DIR:-build/$product/floorplan_bad}
 
 # Read the flag
 # Without a flag only the placed layout is checked. With --flow the
@@ -99,7 +100,10 @@ run_case pin_wrong_side "^check: FAIL pin_sides:" check_layout "$copy" ""
 run_case signals_on_m8 "^check: FAIL routing_layers:" check_layout "$layout" "$here/signals_on_m8.tcl"
 
 # Hold the layout to another outline
-run_case outline_moved "^check: FAIL outline:" check_layout "$layout" "$here/outline_moved.tcl"
+# The rectangle is sized by its sites and rows, so the L's height is no test of it.
+if [ "$product" = dse ]; then
+    run_case outline_moved "^check: FAIL outline:" check_layout "$layout" "$here/outline_moved.tcl"
+fi
 
 # Hold the layout to a smaller utilization target
 run_case utilization_target "^check: FAIL utilization:" check_layout "$layout" "$here/utilization_target.tcl"
@@ -107,6 +111,28 @@ run_case utilization_target "^check: FAIL utilization:" check_layout "$layout" "
 # Swap a third of the cells for SLVT
 copy=$(edit_copy "$layout" slvt_heavy def)
 run_case slvt_heavy "^check: FAIL slvt_share:" check_layout "$copy" ""
+
+if [ "$product" = dse_rect ]; then
+    # Move a command pin to the bottom edge
+    copy=$(edit_copy "$layout" rect_command_pin_bottom def)
+    run_case rect_command_pin_bottom "^check: FAIL pin_sides:.*cmd_valid on bottom" check_layout "$copy" ""
+
+    # Turn a pair's MY macro to R0
+    copy=$(edit_copy "$layout" rect_pair_not_mirrored def)
+    run_case rect_pair_not_mirrored "^check: FAIL macro_channels:.*pair 0 R0\|R0" check_layout "$copy" ""
+
+    # Swap two macros in the row
+    copy=$(edit_copy "$layout" rect_macros_swapped def)
+    run_case rect_macros_swapped "^check: FAIL macro_order:" check_layout "$copy" ""
+
+    # Raise the die by one row
+    copy=$(edit_copy "$layout" rect_die_taller def)
+    run_case rect_die_taller "^check: FAIL outline:.* 472 rows" check_layout "$copy" ""
+
+    # Move a pair off its devices
+    copy=$(edit_copy "$layout" rect_pair_shifted def)
+    run_case rect_pair_shifted "^check: FAIL macro_devices:" check_layout "$copy" ""
+fi
 
 if [ "$flow_cases" -eq 1 ]; then
     # Constrain a port that does not exist
@@ -117,13 +143,17 @@ if [ "$flow_cases" -eq 1 ]; then
     copy=$(edit_copy "$constraints" output_unconstrained sdc)
     run_case output_unconstrained "floorplan: constraint check failed" build_floorplan output_unconstrained "$copy" ""
 
-    # Push a macro row past the core edge
-    run_case macros_past_core "floorplan: macro .* cannot be placed" \
-        build_floorplan macros_past_core "$constraints" "$here/macros_past_core.tcl"
+    # Move the L's macro rows
+    # The rectangle places its row from the channel centres, not from these offsets.
+    if [ "$product" = dse ]; then
+        # Push a macro row past the core edge
+        run_case macros_past_core "floorplan: macro .* cannot be placed" \
+            build_floorplan macros_past_core "$constraints" "$here/macros_past_core.tcl"
 
-    # Push a macro row into the notch
-    run_case macros_in_notch "floorplan: left row ends at .* past the notch" \
-        build_floorplan macros_in_notch "$constraints" "$here/macros_in_notch.tcl"
+        # Push a macro row into the notch
+        run_case macros_in_notch "floorplan: left row ends at .* past the notch" \
+            build_floorplan macros_in_notch "$constraints" "$here/macros_in_notch.tcl"
+    fi
 fi
 
 # Give the verdict
