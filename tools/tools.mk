@@ -31,9 +31,11 @@ SYNTH_SDC ?= constraints/dse_1200_func.sdc
 SYNTH_NETLIST := $(SYNTH_DIR)/dse.v
 
 # Set equivalence inputs
-EQ_DIR ?= build/dse/eqcheck
-EQ_NETLIST ?= build/dse/place/dse.v
-EQ_FINAL_NETLIST ?= build/dse/final/dse.v
+# Each product's netlists and proofs are in its own folder, FLOW_DIR.
+FLOW_DIR ?= build/dse
+EQ_DIR ?= $(FLOW_DIR)/eqcheck
+EQ_NETLIST ?= $(FLOW_DIR)/place/dse.v
+EQ_FINAL_NETLIST ?= $(FLOW_DIR)/final/dse.v
 EQ_BUDGET_S ?= 3600
 EQ_THREADS ?= 4
 
