@@ -40,6 +40,7 @@ include mk/verif.mk
 
 .PHONY: help
 help:
+	@echo "PRODUCT=dse (default) or PRODUCT=dse_rect selects the layout that a target builds or checks"
 	@echo "make test             bench and design checks (the CI test command)"
 	@echo "make model-test       reference model against its vectors"
 	@echo "make model            protocol models (outside CI)"
@@ -51,6 +52,7 @@ help:
 	@echo "make equivalence-final  equivalence of the final netlist with the RTL"
 	@echo "make early            early sign-off of the placed DEF"
 	@echo "make ir               static drop on the placed grid"
+	@echo "make congestion-picture  congestion map and bottom pin step of the placed layout"
 	@echo "make layout           clock tree, routing, ECO, final database and GDS"
 	@echo "make views            hand-off views: LEF, Liberty by corner, netlist, SPEF, SDC"
 	@echo "make scan-shift       shift simulation through every scan chain"
@@ -68,6 +70,9 @@ help:
 	@echo "make eco-view-diff    hand-off views of release 1.2 against those of release 1.1"
 	@echo "make view-diff        abstract of this layout against release 1.2's: outline and pins equal"
 	@echo "make test-view-diff-bad  the abstract comparison on a moved pin, a missing pin, a taller outline"
+	@echo "make PRODUCT=dse_rect view-diff-rect  the derivative's abstract against the L's: pin set, direction, use, layer class, order"
+	@echo "make PRODUCT=dse_rect test-view-diff-rect-bad  that comparison on a missing pin, swapped pins, a changed direction, a wrong layer"
 	@echo "make eco-source       release 1.1 with eco/irq_uncorrectable.patch against this checkout"
 	@echo "make test-masks-bad   mask list on planted changes and broken files"
-	@echo "make signoff          release 2.0 to GDS, sign-off at both grades and the project checks"
+	@echo "make signoff          both products to GDS, sign-off with dse_1200, dse and dse_rect, and the project checks"
+	@echo "                      (PRODUCTS=dse or PRODUCTS=dse_rect: one product alone)"

@@ -250,3 +250,84 @@ the grade's targets.
        cause in the release record.
      - the sign-off power check with signoff/dse_1200.toml; ``make
        power-breakdown``
+
+Review of the rectangular derivative
+------------------------------------
+
+The derivative, dse_rect, puts release 2.0's RTL and 1.2 GHz constraints into
+a rectangle of the L's area, with the channel scheduler abutting its right
+edge over the full height (architecture plan, section "Derivative in a
+rectangular outline"). These rows come from the plan's review and from the
+trial placement at 833 ps (runs/rect_floorplan.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - In the L the sequencer lies beside the register file, and the worst
+       path (snp_addr[0] to cmd_valid) already spends about 49 ps on
+       repeaters. In the rectangle the snoop pins and the configuration pins
+       are about 230 um apart: a sequencer left with the register file puts
+       about 115 um more on the snoop path (about -60 ps), and a sequencer
+       moved right alone about 200 um on the control class (base line to the
+       lines-done counter, about -90 ps).
+     - serious
+     - The command and snoop pins stand on the right edge, level with the
+       band, and the sequencer, outcome table, register file and core status
+       counters are placed together beside them; the configuration pins stay
+       on the left edge and carry the distance on their 832 ps budget. The
+       placer put the four units at x 156 to 240 um without a region. At
+       placement snoop read -7.8 ps (the L -23.2 ps), control +54.6 ps and
+       cfg +219.5 ps.
+     - path classes of the trial placement (``make PRODUCT=dse_rect
+       path-classes``, runs/rect_floorplan.rst); the sign-off slack check at
+       SS in func and shift with signoff/dse_rect.toml
+   * - 17
+     - The plan claimed a shorter syndrome reach in the rectangle, but the
+       released lanes spread along the strip and device 0 reaches a lane
+       about 240 um away; the 250 um strip gives about the same.
+     - minor
+     - Stage 2 is budgeted on the released reach. At placement it read
+       -18.6 ps in the rectangle (the lanes at x 45 to 166 um, device 19
+       about 190 um from lane 0) against +18.6 ps in the L, the miss in
+       unrepaired drivers (a flop's QN with seven loads, FAx1 carries); the
+       repair after the clock tree met it.
+     - decode stages in the path classes at placement
+       (runs/rect_floorplan.rst); the sign-off slack check at SS
+   * - 18
+     - The macro reach was quoted to the row's lower edge (about 85 um), but
+       write data and address pins sit at 103 to 126 um and climb about
+       120 um from the bottom strip.
+     - minor
+     - The plan quotes the pin heights by group. Placed, the line buffer
+       class met by +39.3 ps (its lookup row fans out to all ten macros'
+       address registers along one row), into the macros by +559.7 ps and
+       out of them by +138.0 ps.
+     - line buffer and macro classes of the path classes at placement
+       (runs/rect_floorplan.rst)
+   * - 19
+     - With 2 um beside the clocks, 714 pins share the left half's 123 um, a
+       step of 0.172 um (0.200 um on the L); same-layer pins stand 0.52 um
+       apart on M3, M5 and M7.
+     - minor
+     - The pins keep the L's rotation over three layers; the step is read
+       from the placed layout (0.172 um left, 0.189 um right), and global
+       routing of the placed layout had no overflow.
+     - ``make PRODUCT=dse_rect congestion-picture``; router markers after
+       detailed routing; the sign-off drc check
+   * - 20
+     - 254.448 by 127.17 um is 32,358.15 um2, so a goal rounded down to
+       32,358 um2 fails; the 4,712 sites and 471 rows are the die's, and the
+       core is 4,672 by 463 (31,538 um2).
+     - minor
+     - The locked goal is 32,360 um2; the floorplan builds the die from
+       sites and rows, and the floorplan check holds the outline to them and
+       reports utilization over the core.
+     - the goals check (die_area_um2) with signoff/dse_rect.toml;
+       ``make PRODUCT=dse_rect check-floorplan-final``

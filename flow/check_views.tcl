@@ -40,10 +40,10 @@ puts "check_views: netlist $views_dir/$design.v has [dict size $ports] port bits
 
 # Check the LEF abstract
 # The pins must be the netlist's ports, the supply pins must lie on the top
-# mesh layer, every signal layer must be obstructed, the notch must be free,
-# and each pin must be open from an edge on its own layer.
+# mesh layer, every signal layer must be obstructed, the notch of the L must
+# be free, and each pin must be open from an edge on its own layer.
 proc check_abstract {lef ports} {
-    global tech_lef design mesh_layers signal_layer_top
+    global tech_lef design mesh_layers signal_layer_top outline_shape
     if {![read_view lef_read [list read_lef $lef]]} {
         return
     }
@@ -123,7 +123,8 @@ proc check_abstract {lef ports} {
 
     # Check obstructions
     # The notch is the upper-right quarter of the bounding box, which the
-    # channel scheduler owns.
+    # channel scheduler owns. The rectangle has no notch, and its
+    # obstructions must stay inside the outline instead.
     set obstructions {}
     foreach box [$master getObstructions] {
         dict lappend obstructions [[$box getTechLayer] getName] [list \
@@ -136,21 +137,39 @@ proc check_abstract {lef ports} {
             fail lef_obstructions "no obstruction on $layer"
         }
     }
-    set notch [list [expr {$width / 2}] [expr {$height / 2}] $width $height]
-    dict for {layer boxes} $obstructions {
-        set inside [llength [lmap box $boxes { expr {[box_overlap $box $notch] ? 1 : [continue]} }]]
-        if {$inside} {
-            fail lef_notch "$inside obstructions on $layer lie in the notch"
+    if {$outline_shape eq "rect"} {
+        dict for {layer boxes} $obstructions {
+            set outside [llength [lmap box $boxes {
+                lassign $box x1 y1 x2 y2
+                expr {$x1 < 0 || $y1 < 0 || $x2 > $width || $y2 > $height ? 1 : [continue]}
+            }]]
+            if {$outside} {
+                fail lef_outline "$outside obstructions on $layer reach past the outline"
+            }
+        }
+    } else {
+        set notch [list [expr {$width / 2}] [expr {$height / 2}] $width $height]
+        dict for {layer boxes} $obstructions {
+            set inside [llength [lmap box $boxes { expr {[box_overlap $box $notch] ? 1 : [continue]} }]]
+            if {$inside} {
+                fail lef_notch "$inside obstructions on $layer lie in the notch"
+            }
         }
     }
     puts "check_views: figure lef_obstructions [llength [concat {*}[dict values $obstructions]]] on [dict size $obstructions] layers"
 
     # Check that each pin is open to an edge
-    # The way runs from the pin to the nearest edge of the bounding box or
-    # of the notch that faces it across the pin's width.
-    set edges [list \
-        [list y 0 0 $width] [list y $height 0 [expr {$width / 2}]] [list y [expr {$height / 2}] [expr {$width / 2}] $width] \
-        [list x 0 0 $height] [list x $width 0 [expr {$height / 2}]] [list x [expr {$width / 2}] [expr {$height / 2}] $height]]
+    # The way runs from the pin to the nearest edge of the outline that faces
+    # it across the pin's width. The L's edges include the notch's floor and
+    # wall, and the rectangle's are its four sides, the right one with the
+    # command and snoop pins.
+    if {$outline_shape eq "rect"} {
+        set edges [list [list y 0 0 $width] [list y $height 0 $width] [list x 0 0 $height] [list x $width 0 $height]]
+    } else {
+        set edges [list \
+            [list y 0 0 $width] [list y $height 0 [expr {$width / 2}]] [list y [expr {$height / 2}] [expr {$width / 2}] $width] \
+            [list x 0 0 $height] [list x $width 0 [expr {$height / 2}]] [list x [expr {$width / 2}] [expr {$height / 2}] $height]]
+    }
     set closed 0
     dict for {name shapes} $pin_shapes {
         foreach shape $shapes {

@@ -386,7 +386,10 @@ proc check_strips {exact_lef strips} {
 # from the notch edge, so a router outside could reach none of them. Each
 # obstruction is cut back to the L, since no shape of the block lies outside
 # it, and each pin's shape and its strip to the edge are cut out of the
-# obstructions on the pin's layer.
+# obstructions on the pin's layer. The rectangle is its own bounding box, so
+# there the cut-back keeps every obstruction whole. Its pins, the command and
+# snoop pins on the right edge among them, stand on the die edge and need no
+# strip, and each gets the same opening as the L's bottom and left pins.
 proc shape_obstructions {lef outline openings} {
     set source [open $lef]
     set lines [split [read $source] \n]

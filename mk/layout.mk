@@ -257,6 +257,28 @@ view-diff:
 test-view-diff-bad:
 	VIEWS_BEFORE=$(VIEWS_BEFORE) VIEWS_DIR=$(VIEWS_DIR) PYTHON_EXE=$(PYTHON_EXE) tests/view_diff_bad/run.sh
 
+# Compare the derivative's abstract with the L's
+# The outline, the pin positions, the side of the command and snoop pins and
+# the obstructions may differ. The pin names, direction and use, each pin's
+# layer class against its edge, the order along every edge and the supply
+# pins must hold, and the bottom and left pins keep their layers. The layer
+# directions come from the kit's technology LEF. Run it as make
+# PRODUCT=dse_rect view-diff-rect.
+VIEWS_L ?= build/dse/views
+VIEW_TECH_LEF ?= $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: view-diff-rect test-view-diff-rect-bad
+view-diff-rect:
+	@test "$(PRODUCT)" = dse_rect || { echo "layout: view-diff-rect checks the derivative, run make PRODUCT=dse_rect view-diff-rect"; exit 1; }
+	$(PYTHON_EXE) scripts/view_diff.py --derivative --tech-lef $(VIEW_TECH_LEF) --before $(VIEWS_L) --after $(VIEWS_DIR) --views dse.lef
+
+# Show the derivative comparison failing on a missing pin, two swapped
+# bottom pins, a changed direction and a side pin on a vertical layer
+test-view-diff-rect-bad:
+	@test "$(PRODUCT)" = dse_rect || { echo "layout: test-view-diff-rect-bad checks the derivative, run make PRODUCT=dse_rect test-view-diff-rect-bad"; exit 1; }
+	VIEWS_L=$(VIEWS_L) VIEWS_DIR=$(VIEWS_DIR) BAD_DIR=$(FLOW_DIR)/view_diff_rect_bad VIEW_TECH_LEF=$(VIEW_TECH_LEF) \
+	    PYTHON_EXE=$(PYTHON_EXE) tests/view_diff_bad/run_rect.sh
+
 # Setup slack of the final layout by path class
 # The final database is timed at SS with the parasitics of a sign-off run of
 # the same layout (CLASS_SIGNOFF_DIR, its --out folder) and the built tree.

@@ -110,9 +110,19 @@ run_case lef_supply_m8 "^check_views: FAIL lef_supply: VDD" check_session "$fold
 folder=$(edit_view lef_no_obstructions dse.lef 's/^  OBS\n.*?^  END\n//ms')
 run_case lef_no_obstructions "^check_views: FAIL lef_obstructions: no obstruction on M2" check_session "$folder" layout
 
-# Close the notch on M7, as an abstract of the bounding box does
-folder=$(edit_view lef_notch_closed dse.lef 's/^(  OBS\n)/$1    LAYER M7 ;\n     RECT  146.880 73.440 293.760 146.880 ;\n/m')
-run_case lef_notch_closed "^check_views: FAIL lef_notch: 1 obstructions on M7" check_session "$folder" layout
+if [ "${DSE_PRODUCT:-dse}" = dse_rect ]; then
+    # Reach past the rectangle's right edge on M7
+    folder=$(edit_view lef_past_outline dse.lef 's/^(  OBS\n)/$1    LAYER M7 ;\n     RECT  250.000 60.000 260.000 70.000 ;\n/m')
+    run_case lef_past_outline "^check_views: FAIL lef_outline: 1 obstructions on M7" check_session "$folder" layout
+
+    # Close the right-edge pins on M4 and M6, as an abstract without openings does
+    folder=$(edit_view lef_right_edge_closed dse.lef 's/^(  OBS\n)/$1    LAYER M4 ;\n     RECT  250.000 15.000 254.448 65.000 ;\n    LAYER M6 ;\n     RECT  250.000 15.000 254.448 65.000 ;\n/m')
+    run_case lef_right_edge_closed "^check_views: FAIL lef_access: .*(cmd_|snp_)" check_session "$folder" layout
+else
+    # Close the notch on M7, as an abstract of the bounding box does
+    folder=$(edit_view lef_notch_closed dse.lef 's/^(  OBS\n)/$1    LAYER M7 ;\n     RECT  146.880 73.440 293.760 146.880 ;\n/m')
+    run_case lef_notch_closed "^check_views: FAIL lef_notch: 1 obstructions on M7" check_session "$folder" layout
+fi
 
 # Cut the slow timing view in half
 folder=$(truncate_view liberty_truncated dse_SS.lib)
