@@ -8,6 +8,13 @@ set routed [stage_input ROUTE_DB $build_root/route/$design.odb]
 set constraints [stage_input DSE_SDC constraints/dse_func.sdc]
 set out_dir [stage_input STAGE_DIR $build_root/eco]
 file mkdir $out_dir
+
+# Take a trial hold pad
+# ECO_HOLD_MARGIN (ps) replaces the settings' pad, for a trial run into a
+# folder of its own that measures what the pad costs.
+set eco_hold_margin [stage_input ECO_HOLD_MARGIN $eco_hold_margin]
+puts "eco: hold pad $eco_hold_margin ps"
+
 set_thread_count $layout_threads
 
 # Read routed design
