@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
     }
 }
 set needed_area [expr {($cell_area + $macro_area) / $utilization}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, L needs %.0f um2 at %.0f%%" \
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core needs %.0f um2 at %.0f%%" \
     $cell_area $macro_area $needed_area [expr {100 * $utilization}]]
 
 if {$outline_shape eq "rect"} {

@@ -134,28 +134,13 @@ foreach clock [ports_matching $pin_block {clk|cfg_clk}] {
 
 if {$outline_shape eq "rect"} {
     # Place the command and snoop pins on the right edge
-    # They stand on the die edge itself, so they need no setback.
+    # They stand on the die edge itself, so they need no setback. The
+    # configuration port is centred on the band under the macro row.
     set command_pins [concat [lsort -dictionary [ports_matching $pin_block {cmd_.*}]] \
         [lsort -dictionary [ports_matching $pin_block {snp_.*}]]]
     spread_on_vertical_edge $command_pins [expr {$right_pins_centre - $right_pins_span / 2.0}] \
         [expr {$right_pins_centre + $right_pins_span / 2.0}] $width -1 0.0
-
-    # Place the left edge
-    # Scan and the core reset run low beside the bottom strip, as on the L. The
-    # configuration port is centred on the band under the macro row.
-    set scan_pins [concat [ports_matching $pin_block {rst_n|scan_en}] \
-        [bits_in_order [ports_matching $pin_block {scan_in\[[0-9]+\]}]] \
-        [bits_in_order [ports_matching $pin_block {scan_out\[[0-9]+\]}]]]
-    set config_pins [lsort -dictionary [ports_matching $pin_block {cfg_.*}]]
-    set config_pins [lsearch -all -inline -not -exact $config_pins cfg_clk]
-    set scan_end [expr {$core_margin + 1.0 + [llength $scan_pins] * $side_pin_pitch}]
-    spread_on_vertical_edge $scan_pins [expr {$core_margin + 1.0}] $scan_end 0 1
-    set config_start [expr {$config_pins_centre - [llength $config_pins] * $side_pin_pitch / 2.0}]
-    set config_end [expr {$config_pins_centre + [llength $config_pins] * $side_pin_pitch / 2.0}]
-    if {$config_start < $scan_end} {
-        error [format "pins: configuration pins from %.2f um overlap the scan pins up to %.2f um" $config_start $scan_end]
-    }
-    spread_on_vertical_edge $config_pins $config_start $config_end 0 1
+    set config_centre $config_pins_centre
 } else {
     # Place command pins on the notch floor
     # They sit between the inner corner and the first macro of the right row.
@@ -164,24 +149,29 @@ if {$outline_shape eq "rect"} {
     spread_on_horizontal_edge [lsort -dictionary $command_pins] [expr {$half_width + 1.0}] $command_end $half_height -1
 
     # Place snoop pins on the notch wall
+    # The configuration port sits at half height, beside the register file.
     set snoop_pins [ports_matching $pin_block {snp_.*}]
     set snoop_end [expr {$half_height + 2.0 + [llength $snoop_pins] * $side_pin_pitch}]
     spread_on_vertical_edge [lsort -dictionary $snoop_pins] [expr {$half_height + 1.0}] $snoop_end $half_width -1
-
-    # Place the left edge
-    # Scan and the core reset run low beside the bottom strip. The configuration
-    # port sits higher, beside the register file.
-    set scan_pins [concat [ports_matching $pin_block {rst_n|scan_en}] \
-        [bits_in_order [ports_matching $pin_block {scan_in\[[0-9]+\]}]] \
-        [bits_in_order [ports_matching $pin_block {scan_out\[[0-9]+\]}]]]
-    set config_pins [lsort -dictionary [ports_matching $pin_block {cfg_.*}]]
-    set config_pins [lsearch -all -inline -not -exact $config_pins cfg_clk]
-    set scan_end [expr {$core_margin + 1.0 + [llength $scan_pins] * $side_pin_pitch}]
-    spread_on_vertical_edge $scan_pins [expr {$core_margin + 1.0}] $scan_end 0 1
-    set config_start [expr {$half_height - [llength $config_pins] * $side_pin_pitch / 2.0}]
-    set config_end [expr {$half_height + [llength $config_pins] * $side_pin_pitch / 2.0}]
-    spread_on_vertical_edge $config_pins $config_start $config_end 0 1
+    set config_centre $half_height
 }
+
+# Place the left edge
+# Scan and the core reset run low beside the bottom strip. The configuration
+# port is centred where the outline's settings put it.
+set scan_pins [concat [ports_matching $pin_block {rst_n|scan_en}] \
+    [bits_in_order [ports_matching $pin_block {scan_in\[[0-9]+\]}]] \
+    [bits_in_order [ports_matching $pin_block {scan_out\[[0-9]+\]}]]]
+set config_pins [lsort -dictionary [ports_matching $pin_block {cfg_.*}]]
+set config_pins [lsearch -all -inline -not -exact $config_pins cfg_clk]
+set scan_end [expr {$core_margin + 1.0 + [llength $scan_pins] * $side_pin_pitch}]
+spread_on_vertical_edge $scan_pins [expr {$core_margin + 1.0}] $scan_end 0 1
+set config_start [expr {$config_centre - [llength $config_pins] * $side_pin_pitch / 2.0}]
+set config_end [expr {$config_centre + [llength $config_pins] * $side_pin_pitch / 2.0}]
+if {$config_start < $scan_end} {
+    error [format "pins: configuration pins from %.2f um overlap the scan pins up to %.2f um" $config_start $scan_end]
+}
+spread_on_vertical_edge $config_pins $config_start $config_end 0 1
 
 # Check that every port has a place
 foreach bterm [$pin_block getBTerms] {
