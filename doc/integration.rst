@@ -847,7 +847,7 @@ with their netlist and parasitics (the L's views: 0.0 ps). Against the
 block's own port timing (``make PRODUCT=dse_rect liberty-ports``) the views
 are stricter on 20 ports at SS, by up to 12.5 ps, and 17 at FF, by up to
 9.6 ps (the configuration address, rst_n and seven snoop address bits), and
-looser on none.
+looser by at most 0.3 ps.
 
 Power. On the workload at TT at 1.2 GHz, by group, in mW, from ``make
 PRODUCT=dse_rect power-breakdown`` on the derivative's sign-off run, beside
@@ -869,7 +869,7 @@ Energy a line                  123.25 pJ     122.43 pJ     -0.7%
 ============================== ============= ============= ==========
 
 Only the inverters rise by more than 2%. The inverters on the 670
-output-beat flops' QN draw 0.714 mW against 0.212 mW on the L
+output-beat flops' QN switch 0.714 mW against 0.212 mW on the L
 (``scripts/qn_inverter_power.py``): the output beats capture the macros'
 read data and so sit under the macro row, at a median y of 76 um (the L: 29
 um), and drive the write-data pins at the bottom edge across the band.

@@ -397,3 +397,14 @@ Release 2.0 adds the 1.2 GHz grade: clk at 833 ps and cfg_clk at 1666 ps. The
 function, every port's cycle behaviour, the registers and the latency (a lone
 beat's write data on edge n+10 after its read return) are those of release
 1.2 at either grade. The block's outline and pins are release 1.2's.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 adds a second product of the same RTL, ``dse_rect``: the block in
+a 254.448 x 127.17 um rectangle, at the 1.2 GHz grade. Its ports, their
+function and cycle behaviour, the registers and the latency (a lone beat's
+write data on edge n+10 after its read return) are those of release 2.0.
+Every pin keeps its name, direction, use and layer class; the command and
+snoop pins stand on the rectangle's right edge instead of the L's notch
+(integration notes, The rectangular derivative). The L is unchanged.

@@ -246,6 +246,38 @@ to the view. The sign-off runs give 69.4 mW on the workload at TT for release
 1.0 (29.9 mW of it in the macros) and 65.3 mW for release 1.1, with drops of
 0.62% and 0.59% on VDD (runs/release_1.0.rst and runs/release_1.1.rst).
 
+Rectangular derivative
+----------------------
+
+Release 2.1 builds a second product from the same RTL and constraints,
+``dse_rect``, for a channel tile whose scheduler abuts the engine's right edge
+over its full height. The die is a rectangle of the L's area on the site grid,
+4,712 sites by 471 rows (254.448 x 127.17 um, 32,358.2 um^2); the core inside
+the 1.08 um margin is 4,672 sites by 463 rows (31,538 um^2), and the band
+under the macro row's halo is 81.9 um tall.
+
+The ten macros stand in one row along the top edge, five mirrored pairs (MY,
+12 um channel, R0), macro k above devices 2k and 2k+1, each channel over the
+meeting point of its pair's inner devices' pins. With the row's origin at
+about 84 um, a macro's read data pins lie at 84 to 102 um, its write data at
+103 to 121 um and its address, enables and clock at 122 to 126 um, so write
+data and address climb about 120 um from the bottom strip. The bottom edge
+keeps the L's pin order; its left half takes 714 pins at a step of 0.172 um.
+The command and snoop pins stand on the right edge, below the macro row and
+level with the sequencer; the configuration, reset and scan pins stay on the
+left edge, and the configuration pins carry the band's width on their 832 ps
+budget. The sequencer with its stale flags and the outcome table, the
+register file and the core status counters sit together at the right, since
+the control paths between them are same-cycle on clk. Stage 2 of the lanes is
+budgeted on the released reach (about 240 um from device 0 to the farthest
+lane), not a shorter one. The grid keeps its layers and pitches, and the
+bumps keep release 2.0's 25 um grid clipped to the rectangle, with the macro
+row under the rows at about 100 and 125 um.
+
+The settings are flow/product_dse_rect.tcl, read over the common ones, and
+the layout lives in build/dse_rect (``make PRODUCT=dse_rect``).
+runs/rect_floorplan.rst has the trial placement that confirmed this plan.
+
 RTL freeze
 ----------
 

@@ -9,7 +9,8 @@ the flow's own, where the sign-off command was not run to the end (for the
 routed rows of runs/speed_1200.rst, before the routed repair). From commit
 ddb4f47 on, slack is at 833 ps, the 1.2 GHz grade. Area
 counts cells and macros, and from commit 5a57f53 on cells and area include
-the spare cells.
+the spare cells. Stages named rect are the rectangular derivative, dse_rect;
+the others are the L.
 
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================
 Commit     Stage        WNS (ps)  TNS (ps)  Hold     Overflow DRC        Cells Area um2 Record
@@ -41,4 +42,6 @@ b260574    routed       +20.6 f   0.0 f     -7.6 f   0        0          55734 1
 b028105    placement    -42.2     -2744.6   4.3      0        not run    54861 16549    speed_1200.rst
 b028105    routed       +14.8 f   0.0 f     -5.6 f   0        0          56283 16738    speed_1200.rst
 99171ee    release      +21.6     0.0       +1.2     0        0          56673 16771    release_2.0.rst
+7d711cc    rect placed  -18.6     -186.7    4.6      0        not run    53575 16460    rect_floorplan.rst
+681b91d    rect routed  +28.6     0.0       +2.1     0        0          56210 16760    release_2.1.rst
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================
