@@ -676,11 +676,13 @@ derivative's final netlist with a latency of 10 cycles, 2.0 cycles a line and
 128 lines. Build it with ``make PRODUCT=dse_rect layout views``; its files
 are in build/dse_rect.
 
-The figures in this section are from the derivative's sign-off run
-(``signoff run signoff/dse_rect.toml``) on the layout built from the
-committed flow, final DEF SHA-256 e2657fa0bf8fdb01..., and from ``make
-PRODUCT=dse_rect views``, ``check-views`` and ``liberty-ports`` on the same
-layout (runs/release_2.1.rst).
+The figures in this section are from the derivative's record run, ``make
+signoff PRODUCTS=dse_rect SIGNOFF_FLAGS=--record`` in a clean checkout of
+commit 65f386f, whose ``signoff run signoff/dse_rect.toml --record`` gave
+the slack, clock arrivals and drop, and from ``make PRODUCT=dse_rect
+views``, ``check-views``, ``liberty-ports`` and ``power-breakdown`` in the
+working build, whose final DEF equals the record's (SHA-256
+e2657fa0bf8fdb01...; runs/release_2.1.rst).
 
 Outline. The die is a rectangle of 254.448 x 127.17 um (4,712 sites by 471
 rows, 32,358.2 um2), the L's area at 2:1. The core lies 1.08 um inside every

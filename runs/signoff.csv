@@ -35,3 +35,21 @@ dse_1200,setup_slack_ns,0.021615
 dse_1200,synth_cells,48939
 dse_1200,timed_endpoints,59680
 dse_1200,wire_length_um,618638
+dse_rect,bench_buffer_lines,128
+dse_rect,bench_buffered_cycles_per_beat,2
+dse_rect,bench_buffered_cycles_per_line,4
+dse_rect,bench_cut_through_cycles_per_line,2.248
+dse_rect,bench_cycles_per_line,2
+dse_rect,bench_latency_cycles,10
+dse_rect,cell_area_um2,9738.01
+dse_rect,core_area_um2,31538.5
+dse_rect,die_area_um2,32358.2
+dse_rect,excepted_endpoints,0
+dse_rect,exceptions,2
+dse_rect,hold_slack_ns,0.00214
+dse_rect,period_ns,0.833
+dse_rect,power_mw,73.4864
+dse_rect,setup_slack_ns,0.028576
+dse_rect,synth_cells,48939
+dse_rect,timed_endpoints,59680
+dse_rect,wire_length_um,585846

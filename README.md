@@ -9,61 +9,132 @@ while live traffic continues. Lines it cannot correct are written poisoned and
 logged.
 
 The block is one flat level, `dse`, on ASAP7, with four decode lanes, a line
-buffer of ten `fakeram_256x64` macros in the two arms of an L-shaped outline,
-and an AXI4-Lite port on the core clock divided by two. It comes in two speed
-grades: 1.2 GHz (833 ps) and 1.0625 GHz (941 ps). Release 2.0 is the current
-release: one full-layer layout of the 1.2 RTL, built to the 1.2 GHz grade and
-signed off at both grades, in release 1.2's outline and with its pins.
+buffer of ten `fakeram_256x64` macros and an AXI4-Lite port on the core clock
+divided by two. One RTL makes two products, each a full-layer layout of its
+own built to the 1.2 GHz grade's constraints:
 
-![Routed dse, signal wires on M2 to M7](runs/layout/dse.png)
+* **`dse`, the L** of release 2.0, in an L-shaped outline whose notch belongs
+  to the channel scheduler, signed off at both speed grades, 1.2 GHz
+  (833 ps, signoff/dse_1200.toml) and 1.0625 GHz (941 ps, signoff/dse.toml).
+* **`dse_rect`, the rectangular derivative** of release 2.1, a
+  254.448 x 127.17 um rectangle of the L's area for a tile whose scheduler
+  abuts the engine's right edge, signed off at 1.2 GHz
+  (signoff/dse_rect.toml).
+
+Release 2.1 is the current release. Its L is release 2.0's layout, rebuilt
+from the same tree with the same final DEF.
+
+![Routed dse, the L, signal wires on M2 to M7](runs/layout/dse.png)
+
+![Routed dse_rect, signal wires on M2 to M7](runs/layout/dse_rect.png)
 
 ## Targets and results
 
-The 2.0 columns are from the runs `signoff run signoff/dse_1200.toml
---record` and `signoff run signoff/dse.toml --record` that `make signoff
-SIGNOFF_FLAGS=--record` made from a clean checkout of commit 99171ee with an
-empty build/ and HOME (`SIGNOFF PASS dse_1200: 29 passed` and `SIGNOFF PASS dse: 29 passed`, each with frozen, antenna, rebuilt, levels and record not applicable), recorded in `runs/signoff.csv`, and the
-release runs (section Release 2.0 below). The 1.2 column is release 1.2
-(commit c319f29, runs/release_1.2.rst), whose figures are release 1.1's
-layout at 1.0625 GHz. Rows marked *own* come from the project's own checks on
-the same layout, and *bench* rows from the testbench's FIGURE lines in the
-same runs.
+The columns are from release 2.1's record runs, made from two clean
+checkouts of commit 65f386f with an empty build/ and HOME, side by side:
+`make signoff PRODUCTS=dse SIGNOFF_FLAGS=--record` ran `signoff run
+signoff/dse_1200.toml --record` and `signoff run signoff/dse.toml --record`
+on the L it built (`SIGNOFF PASS dse_1200: 29 passed`, `SIGNOFF PASS dse: 29 passed`), and
+`make signoff PRODUCTS=dse_rect SIGNOFF_FLAGS=--record` ran `signoff run
+signoff/dse_rect.toml --record` on the derivative (`SIGNOFF PASS dse_rect: 29
+passed`), each with frozen, antenna, rebuilt, levels and record not
+applicable, recorded in `runs/signoff.csv`; and from the release runs
+(section Release 2.1 below). The L's figures equal release 2.0's, since its
+final DEF is release 2.0's. Rows marked *own* come from the project's own
+checks on the same layouts, and *bench* rows from the testbench's FIGURE
+lines in the same runs. Power and hold buffer breakdowns are from the
+working builds of the same final DEFs (runs/release_2.1.rst).
 
-| Target | Limit, 1.2 GHz / 1.0625 GHz | 1.2 at 941 ps | 2.0 at 833 ps | 2.0 at 941 ps |
+| Target | Limit, 1.2 GHz / 1.0625 GHz | L at 833 ps | L at 941 ps | dse_rect at 833 ps |
 |---|---|---|---|---|
-| Core clock at SS, setup with OCV and 28 ps uncertainty | 833 / 941 ps, slack >= 0 | +46.7 ps (func), +6.42 ns (shift) | +21.6 ps (func), +6.45 ns (shift) | +80.6 ps (func), +6.45 ns (shift) |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +2.2 ps at FF, +10.8 ps at SS | +1.2 ps at FF, +9.8 ps at SS | +1.2 ps at FF, +9.8 ps at SS |
+| Core clock at SS, setup with OCV and 28 ps uncertainty | 833 / 941 ps, slack >= 0 | +21.6 ps (func), +6.45 ns (shift) | +80.6 ps (func), +6.45 ns (shift) | +28.6 ps (func), +6.38 ns (shift) |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | +1.2 ps at FF, +9.8 ps at SS | +1.2 ps at FF, +9.8 ps at SS | +2.1 ps at FF, +7.2 ps at SS |
 | AXI4-Lite clock, divided and synchronous | 1666 / 1882 ps | met | met | met |
 | Port budgets: rr_, wd_, cmd_/snp_/rst_n, cfg_ | 292, 332, 376, 832 ps / 330, 375, 425, 940 ps | met at SS, TT and FF | met at SS, TT and FF | met at SS, TT and FF |
-| Port register skew, clk at SS | 41.65 / 47.05 ps | 38.3 ps | 28.8 ps | 28.8 ps |
-| Static IR drop a rail, the macro's own power, bump footprints on M9 | 2% | 0.59% VDD, 0.54% VSS | 0.61% VDD, 0.60% VSS | 0.54% VDD, 0.53% VSS |
-| Power on the workload at TT (estimate) | beside 1.2's; 73.4 mW is 1.2 scaled to 1.2 GHz | 65.3 mW, 123 pJ a line | 74.0 mW, 123 pJ a line | 65.7 mW, 124 pJ a line |
-| Cell area, spares left out | beside 1.2's | 9,615.4 um2 | 9,675.7 um2 | the same layout |
-| Instances as placed, spares left out | about 50,000 | 55,705 (48,821 logic cells) | 56,043 (48,875 logic cells) | the same layout |
-| Spare cells | about 1%, in clusters with their ties | 567 in 63 clusters, 63 ties; 1 used | 567 in 63 clusters, 63 ties; none used | the same layout |
-| Hold buffers, all stages (*own*) | at most 2,000 | 1,262 | 1,530 | the same layout |
-| SLVT share of instances (*own*) | 25% | 5.4% | 9.5% | the same layout |
-| Outline: L, 2:1 bounding box | die area <= 43,148 um2 | 293.76 x 146.88 um, 43,147 um2 | the same; LEF outline and pins equal to 1.2's (*own*) | the same layout |
-| Signal layers M1 to M7, supply M8 and M9 | | 0 nets above M7 | 0 nets above M7 | the same layout |
+| Port register skew, clk at SS | 41.65 / 47.05 ps | 28.8 ps | 28.8 ps | 29.6 ps |
+| Static IR drop a rail, the macro's own power, bump footprints on M9 | 2% | 0.61% VDD, 0.60% VSS | 0.54% VDD, 0.53% VSS | 0.48% VDD, 0.46% VSS |
+| Power on the workload at TT (estimate) | beside release 2.0's | 74.0 mW, 123.3 pJ a line | 65.7 mW, 123.6 pJ a line | 73.5 mW, 122.4 pJ a line |
+| Cell area, spares left out | beside release 2.0's | 9,675.7 um2 | the same layout | 9,670.1 um2 |
+| Instances as placed, spares left out | about 50,000 | 56,043 (48,875 logic cells) | the same layout | 55,620 (48,875 logic cells) |
+| Spare cells | about 1%, in clusters with their ties | 567 in 63 clusters, 63 ties; none used | the same layout | 531 in 59 clusters, 59 ties; none used |
+| Hold buffers, all stages (*own*) | at most 2,000 | 1,530 | the same layout | 1,634 |
+| SLVT share of instances (*own*) | 25% | 9.5% | the same layout | 3.5% |
+| Outline | L: die area <= 43,148 um2; rectangle: <= 32,360 um2 | L, 293.76 x 146.88 um box, 43,147 um2 | the same layout | rectangle, 254.448 x 127.17 um, 32,358 um2 |
+| Pins: every port's name, direction, use and layer class (*own*) | | equal to release 1.2's, outline and shapes too | the same layout | equal to the L's; cmd_ and snp_ on the right edge |
+| Signal layers M1 to M7, supply M8 and M9 | | 0 nets above M7 | the same layout | 0 nets above M7 |
 | Latency, read return to write data, no contention | 14 cycles | 10 cycles (*bench*) | 10 cycles (*bench*) | 10 cycles (*bench*) |
 | Throughput, cycles per line | 2.0 | 2.0 (*bench*) | 2.0 (*bench*) | 2.0 (*bench*) |
 | Lines held with the write port stalled | 128 | 128 (*bench*) | 128 (*bench*) | 128 (*bench*) |
-| Scan: 16 chains, one clock each (*own*) | all shift | 16 of 16 | 16 of 16 | the same layout |
+| Scan: 16 chains, one clock each (*own*) | all shift | 16 of 16 | the same layout | 16 of 16 |
 | No control output unknown after reset (*own*) | | pass | pass | pass |
-| Final netlist proved against the RTL (*own*) | | 2,551 of 2,551 compare points | 2,551 of 2,551 | the same netlist |
+| Final netlist proved against the RTL (*own*) | | 2,551 of 2,551 compare points | the same netlist | 2,551 of 2,551 |
 | Coverage, lines and branches | 90% | 99.6% and 99.5% | 99.6% and 99.5% | 99.6% and 99.5% |
 | Mutants caught | 85%, control 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Router markers, DRC | 0 | 0 and 0 (macros are LEF outlines) | 0 and 0 (macros are LEF outlines) | the same layout |
+| Router markers, DRC | 0 | 0 and 0 (macros are LEF outlines) | the same layout | 0 and 0 (macros are LEF outlines) |
 
 Energy a line is the power times two cycles, since the block takes a line
-every two cycles on the workload. Release 1.0's power row (5% below its
-69.4 mW) belongs to the 941 ps part of release 1.1 and is not applied to the
-grade's column.
+every two cycles on the workload.
+
+## Release 2.1
+
+Release 2.1 adds the rectangular derivative `dse_rect` and keeps the L as
+released. The release commit brings the record runs above into
+`runs/signoff.csv` and changes no input of either layout; its release runs,
+`signoff run signoff/dse_rect.toml --release`, `signoff run
+signoff/dse_1200.toml --release` and `signoff run signoff/dse.toml
+--release` in the record checkouts, are named here once they have run.
+
+* **The derivative.** Release 2.0's RTL, netlist and 1.2 GHz constraints,
+  unchanged, in a 254.448 x 127.17 um rectangle (4,712 sites by 471 rows,
+  32,358.2 um2, the L's area), with its own floorplan, pins, grid, clock
+  tree and routing, built by `make PRODUCT=dse_rect` into build/dse_rect
+  from flow/product_dse_rect.tcl. The channel scheduler abuts its right
+  edge over the full height.
+* **Pin edges.** The bottom edge keeps the L's order: clk and cfg_clk at the
+  middle, rr_ and wd_ device by device (devices 0 to 9, the spare lane,
+  devices 10 to 19) on M3, M5 and M7, 0.172 um apart on the left half. The
+  80 cmd_ and snp_ pins stand on the right edge from y 21 to 61 um on M4 and
+  M6, below the macro row and level with the sequencer. The 142 cfg_,
+  rst_n and scan_ pins stay on the left edge. Every port keeps its name,
+  direction, use and layer class (`make PRODUCT=dse_rect view-diff-rect`).
+* **Floorplan.** Ten macros in one row along the top edge, five mirrored
+  pairs with 12 um channels, macro k above devices 2k and 2k+1; the
+  sequencer, outcome table, register file and core status counters placed
+  together at the right. The trial placement at 833 ps read -18.6 ps
+  (the L: -23.2 ps), snoop -7.8 ps (runs/rect_floorplan.rst).
+* **Closure.** Setup +28.6 ps at SS (snp_addr[0] to cmd_valid), hold +2.1 ps
+  at FF and +7.2 ps at SS, port register skew 29.6 ps against 41.65 ps,
+  SLVT 3.5%, 1,634 hold buffers. The routed hold pad is 3 ps: the 1.1 ps
+  that release 2.0's flow read above sign-off, 1 ps for the repair's own
+  wires and 1 ps for the views; it cost 70 hold buffers over a 2 ps pad, and
+  the views read +2.1 ps at FF, as sign-off does.
+* **Power.** 73.49 mW at TT on the workload at 1.2 GHz, 122.43 pJ a line,
+  beside the L's 73.98 mW (123.25 pJ). The only group more than 2% above
+  the L's is the inverters (+0.35 mW): those behind the output-beat flops,
+  which sit under the macro row and drive the write-data pins at the
+  bottom. Cell area without spares 9,670.1 um2 (the L: 9,675.7 um2). Drop
+  0.48% and 0.46% on the L's bump grid clipped to the rectangle.
+* **The L.** Its final DEF keeps SHA-256
+  43e6358460290bd9f7271a4d2779d166c0108ce9c03daa3d321dab2b6fb1091e in the
+  clean-checkout build of this release; no input of its layout changed its
+  result, and it is signed off again with both configurations.
+* **No RTL change.** `git diff 31443dc HEAD -- rtl tb` is empty; the locked
+  bench passes unchanged at 833 ps on the RTL and on both final netlists
+  (latency 10 cycles, 2.0 cycles a line, 128 lines).
+
+runs/release_2.1.rst is the record: floorplan, timing by class before and
+after, hold and its pad, SLVT share, hold buffers, power by group, drop, port
+skew, the views, and what was not run. doc/integration.rst (The rectangular
+derivative) is the integrator's page, and doc/design_review.rst (Review of
+the rectangular derivative) the review's rows 16 to 20.
+
 
 ## Release 2.0
 
-Release 2.0 is commit 31443dc, which brings the record runs above into
-`runs/signoff.csv` and changes no input of the layout. The release runs in
+Release 2.0 is commit 31443dc, which brought its record runs (`make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 99171ee, `SIGNOFF
+PASS dse_1200: 29 passed` and `SIGNOFF PASS dse: 29 passed`) into
+`runs/signoff.csv` and changed no input of the layout. The release runs in
 the record runs' checkout at that commit, `signoff run signoff/dse_1200.toml
 --release` (34 minutes) and then `signoff run signoff/dse.toml --release`
 (32 minutes), ended:
@@ -72,10 +143,7 @@ the record runs' checkout at that commit, `signoff run signoff/dse_1200.toml
     SIGNOFF PASS dse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 with nothing pending and the record compared, 20 of 20 items each
-(runs/release_2.0.rst, Release runs). `make signoff` builds the
-layout from the RTL, writes the views and the picture, signs the layout off
-with `signoff/dse_1200.toml` and then `signoff/dse.toml`, each into
-`build/signoff/NAME`, and runs the project's checks on the final layout.
+(runs/release_2.0.rst, Release runs).
 
 * **No RTL change.** The 1.2 RTL at 833 ps first placed 76.4 ps short, on
   the snoop port and the decode lanes' syndrome sums, because the synthesis
@@ -108,34 +176,41 @@ with `signoff/dse_1200.toml` and then `signoff/dse.toml`, each into
   all 1,591 pins (order, direction, use, layers and shapes, the M9 supply
   pins among them) equal to release 1.2's; only the obstructions differ.
 
-Older releases stay buildable from their commits: release 1.2 is `git
-checkout c319f29` and `make signoff` (release 1.1's layout with the metal
-change and its frozen check); release 1.1 is `git checkout 56472f9` and
-`make signoff`; release 1.0 is `git checkout 7a1d95c` and `make signoff`.
+Older releases stay buildable from their commits: release 2.0 is `git
+checkout 31443dc` and `make signoff`; release 1.2 is `git checkout c319f29`
+and `make signoff` (release 1.1's layout with the metal change and its frozen
+check); release 1.1 is `git checkout 56472f9` and `make signoff`; release 1.0
+is `git checkout 7a1d95c` and `make signoff`. runs/release_2.0.rst,
 runs/release_1.2.rst, runs/release_1.1.rst and runs/release_1.0.rst hold
-their records. The make targets of release 1.2's metal change (`make
-start-1.1`, `eco-*`) are still in mk/eco.mk but were not run at this
-release; rebuild release 1.2 from its commit.
+their records.
+
+## Closed and open
 
 Closed:
 
-* Specification, review tables (two reviews and the 1.2 GHz grade's), the
-  reference model, the two protocol models (`make model`), RTL and
-  testbench at full size with four lanes.
-* The 1.2 GHz grade: measurement, constraints, layout, sign-off at both
-  grades in func and shift, views, integration notes (doc/integration.rst,
-  The 1.2 GHz grade).
+* Specification, review tables (two reviews, the 1.2 GHz grade's and the
+  rectangular derivative's), the reference model, the two protocol models
+  (`make model`), RTL and testbench at full size with four lanes.
+* The 1.2 GHz grade on the L: measurement, constraints, layout, sign-off at
+  both grades in func and shift, views, integration notes
+  (doc/integration.rst, The 1.2 GHz grade).
+* The rectangular derivative: floorplan and trial placement
+  (runs/rect_floorplan.rst), layout, sign-off at 1.2 GHz in func and shift,
+  views, the abstract against the L's, integration notes
+  (doc/integration.rst, The rectangular derivative), runs/release_2.1.rst.
 * Release 1.2's function in metal, and its record (runs/release_1.2.rst).
-* The project's own checks: scan shift through all 16 chains, the
-  four-state reset check, the floorplan check on the placed and the final
-  layouts (outline, utilization, SLVT share, pins, macros, chains, layers),
-  the read-back of every hand-off view in both modes, the final netlist's
-  equivalence proof, the power breakdown, the abstract against release
-  1.2's, each seen to fail on its bad input (`make checks-bad`, `make
-  test-floorplan-bad`, `make test-views-bad`, `make test-power-bad`, `make
-  test-view-diff-bad`, runs/equivalence_final.rst). Port register skew is
-  the sign-off command's own check, so no script of the project measures
-  it.
+* The project's own checks on both products: scan shift through all 16
+  chains, the four-state reset check, the floorplan check on the placed and
+  the final layouts (outline, utilization over the core, SLVT share, pins by
+  edge, macros, chains, layers), the read-back of every hand-off view in both
+  modes, the final netlist's equivalence proof, the power breakdown, the
+  abstract against the earlier one, each seen to fail on its bad input
+  (`make checks-bad`, `make test-floorplan-bad` and `make PRODUCT=dse_rect
+  test-floorplan-bad`, `make test-views-bad` and its `PRODUCT=dse_rect`
+  form, `make test-power-bad`, `make test-view-diff-bad`, `make
+  PRODUCT=dse_rect test-view-diff-rect-bad`, runs/equivalence_final.rst).
+  Port register skew is the sign-off command's own check, so no script of
+  the project measures it.
 
 Open and known weaknesses:
 
@@ -143,24 +218,35 @@ Open and known weaknesses:
   as their LEF outlines. Timing through the macros rests on a typical-only
   view derated by 10%, and power and IR drop on its Liberty view's figure
   (about 3.4 mW a macro at 1.2 GHz). These figures are estimates.
-* Hold at FF has 1.2 ps of margin at sign-off, on a read-return input.
-* The sign-off RTL check leaves 128 of 43,072 compare points, re-encoder
-  check bits among them, to random cycles (133 on release 1.2;
-  runs/equivalence_points.rst gives the cause). The equivalence tool proves
-  the same netlist in full.
-* 7,284 inverters sit on a flop's QN (3.0 mW at 1.2 GHz); release 1.1's
-  attempts to take them out were not kept (runs/recovery_1.1.rst).
-* The read-return inputs take 965 hold buffers, because the early branch
+* Hold at FF has 1.2 ps of margin at sign-off on the L, on a read-return
+  input, and 0.0 ps in the L's hand-off views at FF; the derivative has
+  2.1 ps in both, with a 3 ps routed pad that cost 70 hold buffers over a
+  2 ps pad (runs/release_2.1.rst). The L was not rebuilt with the larger
+  pad, since its final DEF is kept as released.
+* The sign-off RTL check leaves compare points to random cycles where its
+  proof runs out of time, re-encoder check bits among them
+  (runs/equivalence_points.rst): 453 of 43,072 in each record run of release
+  2.1, which ran two at a time, against 128 in release 2.0's record and 131
+  in the derivative's first run, each alone. The equivalence tool proves each
+  final netlist in full.
+* 7,284 inverters sit on a flop's QN on the L (3.0 mW at 1.2 GHz) and 6,905
+  on the derivative (3.5 mW); release 1.1's attempts to take them out were
+  not kept (runs/recovery_1.1.rst).
+* The L's read-return inputs take 965 hold buffers, because the early branch
   may lead the mean by less at 833 ps.
 * The timing views are stricter than the block on some configuration and
-  snoop ports (19 ports by up to 10.6 ps at SS and 16 by up to 6.6 ps at
-  FF on release 2.0), where the layout tool that writes them adds a delay
-  for two inputs of one cell on one net, which the sign-off timer does not (doc/integration.rst, Timing views against the block).
+  snoop ports (the L: 19 ports by up to 10.6 ps at SS and 16 by up to 6.6 ps
+  at FF; the derivative: 20 by up to 12.5 ps and 17 by up to 9.6 ps), where
+  the layout tool that writes them adds a delay for two inputs of one cell on
+  one net, which the sign-off timer does not (doc/integration.rst, Timing
+  views against the block).
 * Mutant draws with seeds 2 and 3, beside the sign-off default, left two
   survivors on release 1.1 (a stage valid of decode lane 1 or 2 stuck at 1),
   reasoned from the RTL not to be observable, not proved; they were not
   drawn again at this release.
 * Two lanes were estimated, not built (runs/synthesis_lanes.rst).
+* The make targets of release 1.2's metal change (`make start-1.1`, `eco-*`)
+  were not run at releases 2.0 and 2.1; rebuild release 1.2 from its commit.
 
 ## Using it
 
@@ -177,6 +263,17 @@ The test command, which CI runs, is `make test`. It runs
 
 which runs the locked bench at 833 ps; `make signoff` runs it at both grades.
 
+Every flow and check target takes `PRODUCT=dse` (the L, the default) or
+`PRODUCT=dse_rect` (the rectangular derivative): the layout, its views and
+its checks then live in `build/PRODUCT`, and the flow reads
+`flow/product_dse_rect.tcl` over the common settings for the derivative. Both
+products share the synthesized netlist in `build/dse/synth`. To build and
+judge one product alone, run `make signoff PRODUCTS=dse` (the L with
+signoff/dse_1200.toml and signoff/dse.toml) or `make signoff
+PRODUCTS=dse_rect` (the derivative with signoff/dse_rect.toml); `make
+PRODUCT=dse_rect layout views` builds the derivative's layout and views
+without judging them.
+
 The other targets:
 
 | Target | What it does |
@@ -187,11 +284,13 @@ The other targets:
 | `make path-classes`, `make path-classes-final` | setup slack by path class: of the placed layout, and of the final layout with a sign-off run's parasitics (`CLASS_SIGNOFF_DIR`) |
 | `make equivalence`, `make equivalence-final` | placed and final netlists against the RTL |
 | `make early` | early sign-off of the placed DEF at 1.2 GHz |
-| `make ir` | static drop on the placed grid |
+| `make ir`, `make power-sources`, `make check-power-sources` | static drop on the placed grid; the bump feed points of sign-off (signoff/dse_power.toml, signoff/dse_rect_power.toml) written from it and checked against it |
+| `make congestion-picture` | routing congestion map of the placed layout and the step of the bottom pins |
 | `make layout` | clock tree, routing, routed ECO, final database and GDS, with the 1.2 GHz grade's constraints |
 | `make views` | hand-off views of the layout |
 | `make view-diff`, `make test-view-diff-bad` | the abstract against release 1.2's (`VIEWS_BEFORE`): outline and pins must be equal; the comparison on bad abstracts |
-| `make start-1.1`, `make eco-*` | release 1.2's metal change on release 1.1's layout (kept from release 1.2, not run at release 2.0; rebuild release 1.2 from commit c319f29) |
+| `make PRODUCT=dse_rect view-diff-rect`, `test-view-diff-rect-bad` | the derivative's abstract against the L's (`VIEWS_L`): pin set, direction, use, layer class against the edge, order along every edge and supply pins must hold; the comparison on bad abstracts |
+| `make start-1.1`, `make eco-*` | release 1.2's metal change on release 1.1's layout (kept from release 1.2, not run at releases 2.0 and 2.1; rebuild release 1.2 from commit c319f29) |
 | `make check-views` | reads every view back; `make test-views-bad` shows it failing on bad views |
 | `make liberty-ports` | the timing views against the block's own port timing |
 | `make hold-groups`, `make hold-correlation` | hold buffers by endpoint group; flow against sign-off hold slack |
@@ -199,15 +298,16 @@ The other targets:
 | `make scan-shift` | shift simulation through every scan chain |
 | `make xcheck` | four-state check of the control outputs after reset |
 | `make checks-bad` | the project's checks on bad inputs, each of which must fail |
-| `make signoff` | release 2.0 from a clean checkout: synthesis, layout, GDS, views and picture, then the sign-off command with signoff/dse_1200.toml and signoff/dse.toml, each into build/signoff/NAME, and the project's checks, the final netlist's equivalence proof among them (outside CI); `SIGNOFF_FLAGS=--release` or `--record` is passed on, one at a time |
+| `make signoff` | release 2.1 from a clean checkout, for each product in `PRODUCTS` (both by default): synthesis, layout, GDS, views and picture, then the sign-off command with each of the product's configurations (the L: signoff/dse_1200.toml and signoff/dse.toml; the derivative: signoff/dse_rect.toml), each into build/signoff/NAME, and the project's checks on its final layout, the final netlist's equivalence proof among them (outside CI); `SIGNOFF_FLAGS=--release` or `--record` is passed on, one at a time |
 
 ### Hand-off views
 
-`make views` writes the views of release 2.0 into `build/dse/views`, from
-the final database, with the 1.2 GHz grade's constraints. Sizes are from the
-record run's checkout of commit 99171ee; the LEF comparison from `make
-view-diff` on the working build of commit 99171ee, whose final DEF is the
-record's (SHA-256 43e6358460290bd9...):
+`make views` writes the L's views into `build/dse/views`, from the final
+database, with the 1.2 GHz grade's constraints. Sizes are from release 2.0's
+record checkout of commit 99171ee, and release 2.1's record checkout of the
+L wrote the same sizes from the same final DEF (SHA-256
+43e6358460290bd9...); the LEF comparison is from `make view-diff` on the
+working build of commit 99171ee:
 
 | View | File | Size (bytes) | Against release 1.2 |
 |---|---|---|---|
@@ -224,6 +324,20 @@ at 1.0625 GHz times its netlist and SPEF with constraints/dse_func.sdc
 instead. How each is made, what it was checked against and what it
 leaves out is in doc/integration.rst (Hand-off views).
 
+`make PRODUCT=dse_rect views` writes the derivative's views, the same set,
+into `build/dse_rect/views`, with the 1.2 GHz grade's constraints.
+Sizes are from the derivative's record checkout of commit 65f386f (final DEF
+SHA-256 e2657fa0bf8fdb01...), equal to the working build's:
+
+| View | File | Size (bytes) | Against the L |
+|---|---|---|---|
+| Layout, merged with the cell layouts (macros as empty cells) | `dse.gds` | 118,330,826 | a new layout |
+| Abstract: pins, obstructions inside the rectangle, supply pins on M9 | `dse.lef` | 1,264,426 | a 254.448 x 127.17 um outline; the same pins, cmd_ and snp_ on the right edge (`make PRODUCT=dse_rect view-diff-rect`) |
+| Timing at SS, TT and FF, one corner a session, no input drivers | `dse_SS.lib`, `dse_TT.lib`, `dse_FF.lib` | 4,234,552, 4,213,541, 4,308,016 | new, at 833 ps |
+| Netlist with the scan ports and spares, without fill and taps | `dse.v` | 8,317,809 | a new netlist of the same RTL |
+| Parasitics of the routed layout | `dse.spef` | 115,125,839 | new |
+| Constraints of the func (833 ps) and shift modes | `dse_func.sdc`, `dse_shift.sdc` | 797,187 and 2,086,650 | new |
+
 Results go to `build/`, which is not committed. `.ci/run` is the CI script.
 
 ## Contents
@@ -236,7 +350,7 @@ Results go to `build/`, which is not committed. `.ci/run` is the CI script.
 | `constraints/` | SDC for the func mode of each grade and for shift |
 | `flow/`, `mk/` | layout, view and record scripts by stage and their make files |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, locked limits, bump feed points |
+| `signoff/` | sign-off configurations of both products (dse_1200, dse, dse_rect), locked limits, bump feed points |
 | `doc/` | plan, interface specification, design review, protocol models, integration notes, rebank note |
 | `runs/` | run table, run records, report excerpts and the layout picture |
 | `tools/` | everything that names the team's tools |
