@@ -132,12 +132,44 @@ runs/layout/dse_rect.png is the derivative's record checkout's picture.
 Release runs
 ------------
 
-The record checkouts are brought to the release commit, which adds the
+The record checkouts were brought to commit f76344e, which adds the
 derivative's rows of runs/signoff.csv, its picture, this record and the
-README, and changes no input of either layout. There ``signoff run
-signoff/dse_rect.toml --release``, ``signoff run signoff/dse_1200.toml
---release`` and ``signoff run signoff/dse.toml --release`` run, each into
-its own folder; their verdicts are named here once they have run.
+README, and changes no input of either layout: ``make layout views`` there
+(with ``PRODUCT=dse_rect`` in the derivative's checkout) found every stage's
+inputs unchanged and ran none again, and both final DEFs kept their SHA-256.
+The release runs then ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  clocks       16 of 16 items passed, 2047 s
+    PASS  faults       2 of 2 items passed, 228 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dse_rect: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  clocks       16 of 16 items passed, 2577 s
+    PASS  faults       2 of 2 items passed, 233 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dse_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  clocks       16 of 16 items passed, 1760 s
+    PASS  faults       2 of 2 items passed, 250 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Nothing was pending, and each run's figures agreed with its record (record
+20 of 20 items in each). The first ``--release`` run of dse_rect, beside
+the L's run at 1.2 GHz and a CI run, was stopped by the kernel's
+out-of-memory killer after 13 minutes, and the L's first run of
+signoff/dse.toml, beside the derivative's second, after 13 minutes as well;
+both were run again to the verdicts above; the L's second run started after
+the derivative's had ended. runs/signoff_2.1.txt holds each release run's
+check lines.
+
+CI (.ci/run), which now also takes the derivative through placement, its
+placed netlist's proof, its early sign-off, its feed points and its bad
+floorplans, passed on clean clones of commit f76344e with an empty HOME:
+in 20.2 minutes beside the L's last release run, and in 17.5 minutes alone.
 
 Own checks
 ----------
@@ -388,9 +420,10 @@ Open:
 * The sign-off RTL check leaves compare points to random cycles where its
   proof runs out of time, so their number follows the machine's load: 453
   of 43,072 in each record run of this release, which ran side by side
-  with another sign-off run, 131 in the derivative's first run and 128 in
-  release 2.0's record, each alone. The random cycles found no difference,
-  and the equivalence tool proves each final netlist in full.
+  for their whole length, against 131 in the derivative's release run
+  and 128 in the L's release run at 1.2 GHz, and 128 in release 2.0's
+  record. The random cycles found no difference, and the equivalence tool
+  proves each final netlist in full.
 * The timing views are stricter than the block on some configuration and
   snoop ports (above).
 * 6,905 inverters on flops' QN on the derivative (3.5 mW), 7,284 on the L.

@@ -44,4 +44,6 @@ b028105    routed       +14.8 f   0.0 f     -5.6 f   0        0          56283 1
 99171ee    release      +21.6     0.0       +1.2     0        0          56673 16771    release_2.0.rst
 7d711cc    rect placed  -18.6     -186.7    4.6      0        not run    53575 16460    rect_floorplan.rst
 681b91d    rect routed  +28.6     0.0       +2.1     0        0          56210 16760    release_2.1.rst
+65f386f    release      +21.6     0.0       +1.2     0        0          56673 16771    release_2.1.rst
+65f386f    rect release +28.6     0.0       +2.1     0        0          56210 16760    release_2.1.rst
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================

@@ -77,12 +77,21 @@ every two cycles on the workload.
 
 ## Release 2.1
 
-Release 2.1 adds the rectangular derivative `dse_rect` and keeps the L as
-released. The release commit brings the record runs above into
-`runs/signoff.csv` and changes no input of either layout; its release runs,
-`signoff run signoff/dse_rect.toml --release`, `signoff run
-signoff/dse_1200.toml --release` and `signoff run signoff/dse.toml
---release` in the record checkouts, are named here once they have run.
+Release 2.1 is commit f76344e. It adds the rectangular derivative
+`dse_rect` and keeps the L as released. The commit brings the record runs
+above into `runs/signoff.csv` and changes no input of either layout. The
+release runs in the record checkouts at that commit, `signoff run
+signoff/dse_rect.toml --release` (38 minutes), `signoff run
+signoff/dse_1200.toml --release` (47 minutes) and `signoff run
+signoff/dse.toml --release` (34 minutes), ended:
+
+    SIGNOFF PASS dse_rect: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with nothing pending and the record compared, 20 of 20 items each
+(runs/release_2.1.rst, Release runs; runs/signoff_2.1.txt has their check
+lines). Their figures equal the record runs', which the columns above give.
 
 * **The derivative.** Release 2.0's RTL, netlist and 1.2 GHz constraints,
   unchanged, in a 254.448 x 127.17 um rectangle (4,712 sites by 471 rows,
@@ -226,9 +235,9 @@ Open and known weaknesses:
 * The sign-off RTL check leaves compare points to random cycles where its
   proof runs out of time, re-encoder check bits among them
   (runs/equivalence_points.rst): 453 of 43,072 in each record run of release
-  2.1, which ran two at a time, against 128 in release 2.0's record and 131
-  in the derivative's first run, each alone. The equivalence tool proves each
-  final netlist in full.
+  2.1, which ran two at a time, against 131 in the derivative's release run,
+  128 in the L's release run at 1.2 GHz and 128 in release 2.0's record. The
+  equivalence tool proves each final netlist in full.
 * 7,284 inverters sit on a flop's QN on the L (3.0 mW at 1.2 GHz) and 6,905
   on the derivative (3.5 mW); release 1.1's attempts to take them out were
   not kept (runs/recovery_1.1.rst).
