@@ -239,7 +239,7 @@ proc pin_way {shape edges} {
 # The netlist is linked against the kit's views, the SPEF must annotate
 # every net, and the mode's constraints must read without a message.
 proc check_netlist {corner mode} {
-    global views_dir design
+    global views_dir design work_dir
     read_views $corner
     if {![read_view netlist_read [list read_verilog $views_dir/$design.v]]} {
         return
@@ -288,7 +288,14 @@ proc check_netlist {corner mode} {
         puts "check_views: figure spef_annotation every loaded driver annotated, $unannotated drivers without load"
     }
 
-    if {![read_view sdc_$mode [list read_sdc $views_dir/${design}_$mode.sdc]]} {
+    if {![read_view sdc_$mode [list read_sdc $views_dir/${design}_${mode}_$corner.sdc]]} {
+        return
+    }
+
+    # Read the parasitics again
+    # A load that the constraints set after the parasitics were read is not
+    # timed until they are read again.
+    if {![read_view spef_reread [list read_spef $views_dir/$design.spef]]} {
         return
     }
 
@@ -300,6 +307,37 @@ proc check_netlist {corner mode} {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
     set report [utl::teeStringEnd]
     set findings [regexp -all -inline -line {^Warning: There (?:is|are) \d+ .*$} $report]
+
+    # Accept the clock gates' test enables in shift
+    # The shift view sets a false path from scan_en, whose only loads that
+    # it leaves free are the test enables of the ICG clock gates, so those
+    # pins, and no others, are endpoints without a timed path.
+    if {$mode eq "shift"} {
+        set lines [split $report \n]
+        set at [lsearch -regexp $lines {^Warning: There (?:is|are) \d+ unconstrained endpoints?\.}]
+        if {$at >= 0} {
+            set pins {}
+            foreach line [lrange $lines [expr {$at + 1}] end] {
+                if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+                    break
+                }
+                lappend pins $name
+            }
+            regexp {There (?:is|are) (\d+)} [lindex $lines $at] -> count
+            set gates 0
+            foreach name $pins {
+                set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+                if {$pin ne "" && [get_property $pin lib_pin_name] eq "SE"
+                    && [string match ICG* [get_property [$pin instance] ref_name]]} {
+                    incr gates
+                }
+            }
+            if {[llength $pins] == $count && $gates == $count} {
+                set findings [lsearch -all -inline -not -regexp $findings {unconstrained endpoint}]
+                puts "check_views: figure sdc_${mode}_gate_enables $count clock gate test enables untimed behind the false path from scan_en"
+            }
+        }
+    }
     if {[llength $findings]} {
         fail sdc_$mode "[join [lmap finding $findings { string range $finding 9 end }] { }]"
     } else {
@@ -310,6 +348,27 @@ proc check_netlist {corner mode} {
     puts [format "check_views: figure timing_%s_%s setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
     report_checks -path_delay max -format full_clock_expanded -digits 1
     report_checks -path_delay min -format full_clock_expanded -digits 1
+    write_endpoint_slacks $work_dir/endpoints.tsv
+}
+
+# Write every endpoint's worst slack
+# One line a path end: side (max or min), check role, endpoint, slack in ps
+# and startpoint. The correlation with the block's sign-off timing reads it.
+proc write_endpoint_slacks {file} {
+    set target [open $file w]
+    set count 0
+    foreach side {max min} {
+        foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+            puts $target [join [list $side [$end check_role] [get_full_name [$end pin]] \
+                [format %.4f [sta::time_sta_ui [$end slack]]] [get_full_name [get_property $end startpoint]]] \t]
+            incr count
+        }
+    }
+    close $target
+    if {!$count} {
+        fail endpoints "no path end to write"
+    }
+    puts "check_views: figure endpoints $count path ends in $file"
 }
 
 # Check one corner's timing view
@@ -402,7 +461,7 @@ proc check_model {corner ports} {
     # Propagate the clocks so that the arcs count from the clock pins
     # An ideal clock would stand for the clock at the block's registers,
     # and the view's own tree delay would then be taken off at the pin.
-    set periods [view_clock_periods $views_dir $design]
+    set periods [view_clock_periods $views_dir $design $corner]
     create_clock -name clk -period [dict get $periods clk] [get_ports clk]
     create_clock -name cfg_clk -period [dict get $periods cfg_clk] [get_ports cfg_clk]
     set_propagated_clock [all_clocks]

@@ -101,10 +101,10 @@ proc set_port_delays {} {
     }
 }
 
-# Read the hand-off constraints without some commands
-proc constraint_lines {dropped} {
+# Read a corner's hand-off constraints without some commands
+proc constraint_lines {corner dropped} {
     global views_dir design
-    set source [open $views_dir/${design}_func.sdc]
+    set source [open $views_dir/${design}_func_$corner.sdc]
     set lines [split [read $source] \n]
     close $source
     return [lsearch -all -inline -not -regexp $lines $dropped]
@@ -131,7 +131,7 @@ proc flat_session {corner conditions} {
     }
     set constraints $out_dir/flat_${corner}_$conditions.sdc
     set target [open $constraints w]
-    puts $target [join [constraint_lines $dropped] \n]
+    puts $target [join [constraint_lines $corner $dropped] \n]
     close $target
     read_constraints $constraints
     set_port_delays
@@ -150,12 +150,12 @@ proc view_session {corner} {
     write_wrapper $views_dir/$design.v $design ${design}_top $out_dir/${design}_top.v
     read_verilog $out_dir/${design}_top.v
     link_design ${design}_top
-    set periods [view_clock_periods $views_dir $design]
+    set periods [view_clock_periods $views_dir $design $corner]
     create_clock -name clk -period [dict get $periods clk] [get_ports clk]
     create_clock -name cfg_clk -period [dict get $periods cfg_clk] [get_ports cfg_clk]
     set_propagated_clock [all_clocks]
     set_load 10 [all_outputs]
-    foreach line [lsearch -all -inline -regexp [constraint_lines {^$}] {^\s*set_timing_derate\s}] {
+    foreach line [lsearch -all -inline -regexp [constraint_lines $corner {^$}] {^\s*set_timing_derate\s}] {
         if {![string match *get_lib_cells* $line]} {
             eval $line
         }

@@ -6,19 +6,35 @@ source flow/config_layout.tcl
 set final_db [stage_input FINAL_DB $build_root/final/$design.odb]
 set constraints [stage_input DSE_SDC constraints/dse_func.sdc]
 set out_dir [stage_input STAGE_DIR $build_root/views]
+set view_session [stage_input VIEW_SESSION layout]
 set view_corner [stage_input VIEW_CORNER ""]
 set view_mode [stage_input VIEW_MODE func]
 file mkdir $out_dir
 set_thread_count [stage_input VIEW_THREADS $layout_threads]
 
 # Name the session
-# A session writes either one corner's timing view or one mode's
-# constraints. The functional session also writes the layout, netlist and
-# parasitics.
-if {$view_corner ne ""} {
-    set session $view_corner
-} else {
-    set session $view_mode
+# A session writes one kind of view. The layout session writes the layout,
+# netlist and parasitics views, a timing session one corner's timing view,
+# and a constraints session one mode's constraints for one corner.
+switch -- $view_session {
+    layout {
+        set session layout
+    }
+    timing {
+        if {$view_corner eq ""} {
+            error "views: a timing session needs VIEW_CORNER"
+        }
+        set session $view_corner
+    }
+    constraints {
+        if {$view_corner eq "" || $view_mode ni {func shift}} {
+            error "views: a constraints session needs VIEW_CORNER and VIEW_MODE func or shift"
+        }
+        set session $view_mode-$view_corner
+    }
+    default {
+        error "views: unknown session kind $view_session"
+    }
 }
 set work_dir $out_dir/work/$session
 file mkdir $work_dir
@@ -46,7 +62,7 @@ proc constraint_lines {file} {
 # A timing view counts the driving cell of the clock port into every arc,
 # so the views are written from constraints without set_driving_cell.
 set session_constraints $constraints
-if {$view_corner ne ""} {
+if {$view_session eq "timing"} {
     set lines [constraint_lines $constraints]
     set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
     if {[llength $kept] == [llength $lines]} {
@@ -67,7 +83,7 @@ if {$view_corner ne ""} {
 # gate untimed. The view therefore holds the registers' scan enable pins and
 # leaves SE of the clock gates free, so the timer passes the clock through
 # each gate, as the gate does in shift.
-if {$view_corner eq "" && $view_mode eq "shift"} {
+if {$view_session eq "constraints" && $view_mode eq "shift"} {
     set port_hold {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$}
     set lines [constraint_lines $constraints]
     set kept [lsearch -all -inline -not -regexp $lines $port_hold]
@@ -83,25 +99,48 @@ if {$view_corner eq "" && $view_mode eq "shift"} {
 
 # Read the final design at one corner
 # Each corner has a session of its own. With several corners loaded, a
-# view would take the slow clock-to-output at every corner.
+# timing view would take the slow clock-to-output at every corner, and the
+# constraints would reference the ports to one corner's clock arrival.
+# A constraints session runs in openroad, which reads the final DEF as the
+# block's sign-off timing does; the layout tool's database is of a newer
+# schema than openroad reads.
 if {$view_corner ne ""} {
     read_views $view_corner
 } else {
     read_views $corner_slow
 }
-read_db $final_db
+if {$view_session eq "constraints"} {
+    read_def [stage_input FINAL_DEF [file rootname $final_db].def]
+} else {
+    read_db $final_db
+}
 set ::clock_tree_built 1
+
+# Read the parasitics view
+# A constraints session times the design on the SPEF that the layout
+# session wrote, read before the constraints so that each port delay is
+# referenced to the register nearest this corner's mean clock arrival on
+# the extracted tree, and read again after them, since a load set after
+# the parasitics is not timed until they are read again.
+set parasitics $out_dir/$design.spef
+if {$view_session eq "constraints"} {
+    if {![file exists $parasitics] || ![file size $parasitics]} {
+        error "views: no parasitics view $parasitics; the layout session writes it"
+    }
+    read_spef $parasitics
+}
 
 # Hold scan_en at the registers
 # The value that scan_en gives each load is read with the port held, and the
 # walk follows the buffers of the scan enable tree. The constant is set
 # ahead of the constraints, so the port delays count from the mean arrival
-# of every register, gated or not.
-if {$view_corner eq "" && $view_mode eq "shift"} {
+# of every register, gated or not. Every load that the walk does not hold
+# is the test enable of a clock gate.
+set gates {}
+if {$view_session eq "constraints" && $view_mode eq "shift"} {
     set scan_enable [get_ports scan_en]
     set_case_analysis 1 $scan_enable
     set held {}
-    set gates {}
     set nets [list [get_nets scan_en]]
     while {[llength $nets]} {
         set nets [lassign $nets net]
@@ -129,17 +168,35 @@ if {$view_corner eq "" && $view_mode eq "shift"} {
     }
 }
 read_constraints $session_constraints
-set_layout_parasitics
+
+# Leave the scan enable untimed in shift
+# Shift mode holds scan_en at 1, so no edge travels from it in that mode,
+# and the block's shift timing has no path from it. With the hold moved to
+# the registers' pins, the port would drive the clock gates' test enables
+# as data, the only loads that the walk above left free. The false path
+# takes those paths out again, so the view times what the block's shift
+# timing does.
+if {$view_session eq "constraints" && $view_mode eq "shift"} {
+    set_false_path -from $scan_enable
+    puts "views: no path from scan_en is timed; it reaches [llength $gates] clock gate test enables"
+}
 
 # Extract as the routed stages do
-# The extraction takes the kit's via resistance, and the constraints are
-# read again once the parasitics are in, so that port delays count from the
-# mean clock arrival of the extracted tree. The functional session keeps the
-# parasitics as the SPEF view.
-if {$session eq "func"} {
+# The layout session extracts with the kit's via resistance and keeps the
+# parasitics as the SPEF view. A timing session extracts the same way, and
+# the constraints are read again once the parasitics are in, so that port
+# delays count from the mean clock arrival of the extracted tree. A
+# constraints session reads the SPEF view again instead.
+if {$view_session eq "layout"} {
+    set_layout_parasitics
     extract_for_timing $out_dir $session_constraints
-} else {
+} elseif {$view_session eq "timing"} {
+    set_layout_parasitics
     extract_for_timing $work_dir $session_constraints
+} else {
+    read_spef $parasitics
+    puts [format "views: %s at %s: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+        $view_mode $view_corner [worst_slack -max] [worst_slack -min]]
 }
 
 # Write the timing view of the corner
@@ -150,50 +207,77 @@ if {$session eq "func"} {
 # block's flat timing by up to 31 ps on every port (outputs 28 ps slower at
 # SS), against 1 ps here on all but the ports that doc/integration.rst lists,
 # so the layout tool writes it.
-if {$view_corner ne ""} {
+if {$view_session eq "timing"} {
     file delete $work_dir/$design.spef
     set library $out_dir/${design}_$view_corner.lib
     file delete $library
     write_timing_model -library_name ${design}_$view_corner $library
     puts "views: wrote $library"
-} elseif {$session ne "func"} {
-    file delete $work_dir/$design.spef
 }
 
-# Write the constraints of the mode
-if {$view_corner eq ""} {
-    set mode_constraints $out_dir/${design}_$view_mode.sdc
+# Write the constraints of the mode at the corner
+# The port delays name the reference register chosen at this corner, so
+# each corner has a file of its own. write_sdc keeps no comment, so the
+# file's header and the reasons for the shift view's pin holds and false
+# path are put in after it is written.
+if {$view_session eq "constraints"} {
+    set mode_constraints $out_dir/${design}_${view_mode}_$view_corner.sdc
     file delete $mode_constraints
     write_sdc $mode_constraints
-    puts "views: wrote $mode_constraints"
-}
-
-# Explain the pin holds in the shift view
-# write_sdc keeps no comment, so the reason goes in above the first hold.
-if {$view_corner eq "" && $view_mode eq "shift"} {
-    set held_gates [llength [lmap pin $gates { expr {[sta::pin_sim_logic_value $pin] in {0 1} ? $pin : [continue]} }]]
-    if {$held_gates} {
-        error "views: $held_gates clock gate test enables are held in shift mode"
-    }
-    puts "views: [llength $gates] clock gate test enables left free"
     set source [open $mode_constraints]
     set lines [split [read $source] \n]
     close $source
-    set first [lsearch -regexp $lines {^set_case_analysis\s}]
-    if {$first < 0} {
-        error "views: no case analysis in $mode_constraints"
+    set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} [join $lines \n]]]
+    if {![llength $references]} {
+        error "views: $mode_constraints references no port delay to a register"
     }
-    set reason {
-        "# Hold scan shift at the scan enable pins"
-        "# The block's shift constraints hold the scan_en port at 1. Here the"
-        "# scan enable pins of the registers are held instead, and the test"
-        "# enables (SE) of the ICG clock gates are left free. OpenSTA passes no"
-        "# rising clock edge through an ICG cell whose SE is held at 1, which"
-        "# would leave every register behind a clock gate untimed."
+    set header [list \
+        "# Constraints of dse in $view_mode mode at the $view_corner corner" \
+        "# Read with the $view_corner timing libraries and dse.spef only. Each port" \
+        "# delay counts from the clock's arrival at the register nearest the mean" \
+        "# arrival of its clock at this corner, which -reference_pin names; the" \
+        "# files of the other corners name the register chosen at theirs." \
+        "# Written from the final layout by flow/views.tcl."]
+    set lines [linsert $lines 0 {*}$header]
+    if {$view_mode eq "shift"} {
+        set held_gates [llength [lmap pin $gates { expr {[sta::pin_sim_logic_value $pin] in {0 1} ? $pin : [continue]} }]]
+        if {$held_gates} {
+            error "views: $held_gates clock gate test enables are held in shift mode"
+        }
+        puts "views: [llength $gates] clock gate test enables left free"
+        set first [lsearch -regexp $lines {^set_case_analysis\s}]
+        if {$first < 0} {
+            error "views: no case analysis in $mode_constraints"
+        }
+        set lines [linsert $lines $first \
+            "# Hold scan shift at the scan enable pins" \
+            "# The block's shift constraints hold the scan_en port at 1. Here the" \
+            "# scan enable pins of the registers are held instead, and the test" \
+            "# enables (SE) of the ICG clock gates are left free. OpenSTA passes no" \
+            "# rising clock edge through an ICG cell whose SE is held at 1, which" \
+            "# would leave every register behind a clock gate untimed."]
+        # write_sdc may break the exception over continued lines
+        set false_path -1
+        foreach index [lsearch -all -regexp $lines {^set_false_path\M}] {
+            if {[string match "*scan_en*" [join [lrange $lines $index [expr {$index + 3}]]]]} {
+                set false_path $index
+                break
+            }
+        }
+        if {$false_path < 0} {
+            error "views: no false path from scan_en in $mode_constraints"
+        }
+        set lines [linsert $lines $false_path \
+            "# Leave the scan enable untimed in shift" \
+            "# Shift holds scan_en at 1, so no edge leaves it in this mode, and the" \
+            "# block's shift timing holds the port and times no path from it. With" \
+            "# the hold on the register pins, the port reaches only the clock gates'" \
+            "# test enables as data; this takes those paths out again."]
     }
     set target [open $mode_constraints w]
-    puts -nonewline $target [join [linsert $lines $first {*}$reason] \n]
+    puts -nonewline $target [join $lines \n]
     close $target
+    puts "views: wrote $mode_constraints with [llength $references] reference registers"
 }
 
 # Split a rectilinear outline into rectangles
@@ -465,7 +549,7 @@ proc shape_obstructions {lef outline openings} {
 # Write the LEF abstract
 # Pins may stand up to 1 um inside the outline. The abstract written without
 # growth holds the block's shapes and serves only to check the pin strips.
-if {$session eq "func"} {
+if {$view_session eq "layout"} {
     set block [ord::get_db_block]
     set microns [$block getDbUnitsPerMicron]
     set outline_points [lmap point [[$block getDieAreaPolygon] getPoints] {
@@ -483,9 +567,9 @@ if {$session eq "func"} {
 # Write the netlist
 # Fill and tap cells are left out. They join only the supplies, which the
 # netlist does not carry, and have no timing view.
-if {$session eq "func"} {
+if {$view_session eq "layout"} {
     write_verilog -remove_cells [concat $filler_cells [list $tap_master]] $out_dir/$design.v
-    foreach view [list $design.lef $design.v $design.spef ${design}_func.sdc] {
+    foreach view [list $design.lef $design.v $design.spef] {
         if {![file exists $out_dir/$view] || ![file size $out_dir/$view]} {
             error "views: $out_dir/$view is missing or empty"
         }

@@ -86,8 +86,8 @@ proc ports_without_arcs {} {
 # Returns a dictionary from each clock's name to its period in ps. The view
 # checks time the models with the grade's own clocks, as written with the
 # layout. A view without both clocks fails.
-proc view_clock_periods {views_dir module} {
-    set source [open $views_dir/${module}_func.sdc]
+proc view_clock_periods {views_dir module corner} {
+    set source [open $views_dir/${module}_func_$corner.sdc]
     set text [read $source]
     close $source
     set periods {}
@@ -96,7 +96,7 @@ proc view_clock_periods {views_dir module} {
     }
     foreach name {clk cfg_clk} {
         if {![dict exists $periods $name]} {
-            error "views: no period of $name in $views_dir/${module}_func.sdc"
+            error "views: no period of $name in $views_dir/${module}_func_$corner.sdc"
         }
     }
     return $periods

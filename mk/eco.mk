@@ -124,8 +124,11 @@ test-masks-bad:
 
 # Compare the views of the two releases
 # Release 1.1's views are written by its own make file in its source tree.
+# Its constraints views, one file a mode, are left out: since release 2.2
+# each mode has a file for each corner, so no file of one release has a
+# namesake in the other.
 BASE_VIEWS := $(BASE_SOURCE)/build/dse/views
-ECO_VIEW_NAMES := dse.lef dse_func.sdc dse_shift.sdc dse.gds dse.v dse.spef dse_SS.lib dse_TT.lib dse_FF.lib
+ECO_VIEW_NAMES := dse.lef dse.gds dse.v dse.spef dse_SS.lib dse_TT.lib dse_FF.lib
 .PHONY: views-1.1 eco-view-diff
 views-1.1: start-1.1
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) -C $(BASE_SOURCE) views

@@ -100,39 +100,53 @@ $(FINAL_DIR)/dse.odb: $(FINAL_DIR)/inputs.sha256
 layout: final layout-notes
 
 # Hand-off views
-# Each corner's timing view and each mode's constraints are written in a
-# session of their own. The functional session also writes the layout,
-# netlist and parasitics views, and the GDS is the final stage's own.
+# Each corner's timing view and each mode's constraints at each corner are
+# written in a session of their own. The layout session writes the layout,
+# netlist and parasitics views, and the GDS is the final stage's own. The
+# constraints sessions read the parasitics view, so they follow the layout
+# session.
 VIEW_SHIFT_SDC ?= constraints/dse_shift.sdc
+VIEW_MODES := func shift
+OPENROAD_RUN ?= openroad -no_init -exit
 VIEW_THREADS ?=
-VIEW_FILES := $(VIEWS_DIR)/dse.gds $(VIEWS_DIR)/dse.lef $(VIEWS_DIR)/dse_shift.sdc \
+VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dse_$(mode)_$(corner).sdc))
+VIEW_FILES := $(VIEWS_DIR)/dse.gds $(VIEWS_DIR)/dse.lef $(VIEW_SDC_FILES) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dse_$(corner).lib)
 
 $(VIEWS_DIR)/inputs.sha256: $(VIEW_SHIFT_SDC)
-$(VIEWS_DIR)/dse_shift.sdc: SHELL := /bin/bash
-$(VIEWS_DIR)/dse_shift.sdc: .SHELLFLAGS := -o pipefail -ec
+$(VIEW_SDC_FILES): SHELL := /bin/bash
+$(VIEW_SDC_FILES): .SHELLFLAGS := -o pipefail -ec
 
 views: $(VIEW_FILES)
 
 # Run one view session
+# The layout tool writes the layout and timing views. The constraints views
+# are written by openroad, whose timer the block's sign-off timing uses, so
+# that each port delay names the register that sign-off chooses at the
+# corner: the layout tool's timer chose another at every corner.
+VIEW_SDC_RUN ?= $(OPENROAD_RUN)
 define run_view_session
 	rm -f $@
-	FINAL_DB=$(FINAL_DIR)/dse.odb STAGE_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEW_THREADS) $(1) \
-	    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(2).log || { rm -f $@; exit 1; }
+	FINAL_DB=$(FINAL_DIR)/dse.odb FINAL_DEF=$(FINAL_DIR)/dse.def STAGE_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEW_THREADS) $(1) \
+	    $(or $(3),$(PNR_RUN)) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(2).log || { rm -f $@; exit 1; }
 	@test -s $@ || { echo "layout: $@ was not written"; exit 1; }
 endef
 
 $(VIEWS_DIR)/dse.lef: $(VIEWS_DIR)/inputs.sha256
-	@echo "layout: layout, netlist, parasitics and functional constraints views"
-	$(call run_view_session,DSE_SDC=$(LAYOUT_SDC) VIEW_MODE=func,views)
+	@echo "layout: layout, netlist and parasitics views"
+	$(call run_view_session,DSE_SDC=$(LAYOUT_SDC) VIEW_SESSION=layout,views)
 
-$(VIEWS_DIR)/dse_shift.sdc: $(VIEWS_DIR)/inputs.sha256
-	@echo "layout: shift constraints view"
-	$(call run_view_session,DSE_SDC=$(VIEW_SHIFT_SDC) VIEW_MODE=shift,views_shift)
+$(VIEWS_DIR)/dse_func_%.sdc: $(VIEWS_DIR)/dse.lef
+	@echo "layout: functional constraints view at $*"
+	$(call run_view_session,DSE_SDC=$(LAYOUT_SDC) VIEW_SESSION=constraints VIEW_MODE=func VIEW_CORNER=$*,views_func_$*,$(VIEW_SDC_RUN))
+
+$(VIEWS_DIR)/dse_shift_%.sdc: $(VIEWS_DIR)/dse.lef
+	@echo "layout: shift constraints view at $*"
+	$(call run_view_session,DSE_SDC=$(VIEW_SHIFT_SDC) VIEW_SESSION=constraints VIEW_MODE=shift VIEW_CORNER=$*,views_shift_$*,$(VIEW_SDC_RUN))
 
 $(VIEWS_DIR)/dse_%.lib: $(VIEWS_DIR)/inputs.sha256
 	@echo "layout: timing view at $*"
-	$(call run_view_session,DSE_SDC=$(LAYOUT_SDC) VIEW_CORNER=$*,views_$*)
+	$(call run_view_session,DSE_SDC=$(LAYOUT_SDC) VIEW_SESSION=timing VIEW_CORNER=$*,views_$*)
 
 $(VIEWS_DIR)/dse.gds: $(FINAL_DIR)/dse.odb
 	@echo "layout: GDS view from $(FINAL_DIR)"
@@ -150,8 +164,15 @@ VIEW_MACROS ?= fakeram_256x64
 VIEW_CHECK_DIR ?= $(FLOW_DIR)/views_check
 VIEW_BAD_DIR ?= $(FLOW_DIR)/views_bad
 VIEW_CHECK_THREADS ?= 4
-VIEW_CHECK_SESSIONS ?= gds layout $(foreach corner,$(VIEW_CORNERS),netlist-$(corner) model-$(corner)) netlist-SS-shift
-VIEW_NAMES := dse.gds dse.lef dse.v dse.spef dse_func.sdc dse_shift.sdc $(foreach corner,$(VIEW_CORNERS),dse_$(corner).lib)
+VIEW_CHECK_JOBS ?= 3
+# The sign-off run that judged this layout, for the correlation of the
+# views' timing with the block's; VIEW_CORRELATION_ALLOW may name an engine
+# difference as MODE/CORNER/SIDE=REASON, and names none.
+VIEW_SIGNOFF_DIR ?= $(PRODUCT_SIGNOFF_DIR)
+VIEW_LAYOUT_DEF ?= $(FINAL_DIR)/dse.def
+VIEW_CORRELATION_ALLOW ?=
+VIEW_CHECK_SESSIONS ?= gds layout $(foreach corner,$(VIEW_CORNERS),model-$(corner) $(foreach mode,$(VIEW_MODES),netlist-$(corner)-$(mode)))
+VIEW_NAMES := dse.gds dse.lef dse.v dse.spef $(notdir $(VIEW_SDC_FILES)) $(foreach corner,$(VIEW_CORNERS),dse_$(corner).lib)
 
 .PHONY: check-views test-views-bad liberty-ports
 
@@ -163,26 +184,50 @@ check-views:
 	    else missing="$$missing $$view"; fi; \
 	done; \
 	if [ -n "$$missing" ]; then echo "check_views: FAIL views missing or empty:$$missing"; exit 1; fi
-	@failed=""; \
-	for session in $(VIEW_CHECK_SESSIONS); do \
-	    echo "check_views: session $$session"; \
-	    log=$(VIEW_CHECK_DIR)/$$session.log; \
+	@run_session() { \
+	    session=$$1; log=$(VIEW_CHECK_DIR)/$$session.log; rm -f $(VIEW_CHECK_DIR)/$$session.status; \
 	    if [ $$session = gds ]; then \
 	        $(PYTHON_EXE) flow/check_views_gds.py --gds $(VIEWS_DIR)/dse.gds --lef $(VIEWS_DIR)/dse.lef \
 	            --netlist $(VIEWS_DIR)/dse.v --top dse $(foreach macro,$(VIEW_MACROS),--macro $(macro)) > $$log 2>&1; \
 	    else \
 	        VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) CHECK_SESSION=$$session CHECK_THREADS=$(VIEW_CHECK_THREADS) \
 	            $(OPENROAD_RUN) flow/check_views.tcl > $$log 2>&1; \
-	    fi || failed="$$failed $$session"; \
+	    fi; \
+	    echo $$? > $(VIEW_CHECK_DIR)/$$session.status; \
+	}; \
+	for session in $(VIEW_CHECK_SESSIONS); do \
+	    while [ $$(jobs -rp | wc -l) -ge $(VIEW_CHECK_JOBS) ]; do wait -n || true; done; \
+	    echo "check_views: session $$session"; \
+	    run_session $$session & \
+	done; \
+	wait; \
+	failed=""; \
+	for session in $(VIEW_CHECK_SESSIONS); do \
+	    log=$(VIEW_CHECK_DIR)/$$session.log; \
+	    echo "check_views: results of session $$session"; \
 	    grep -E "^check_views: (FAIL|PASS|figure)" $$log || tail -n 5 $$log; \
+	    [ "$$(cat $(VIEW_CHECK_DIR)/$$session.status 2>/dev/null)" = 0 ] || failed="$$failed $$session"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check_views: failed:$$failed"; exit 1; fi; \
 	echo "check_views: every view read back"
+	@echo "check_views: correlation with sign-off in $(VIEW_SIGNOFF_DIR)"
+	$(PYTHON_EXE) scripts/view_correlation.py --signoff $(VIEW_SIGNOFF_DIR) --checks $(VIEW_CHECK_DIR) \
+	    --layout $(VIEW_LAYOUT_DEF) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	    --table $(VIEW_CHECK_DIR)/correlation.tsv $(foreach entry,$(VIEW_CORRELATION_ALLOW),--allow '$(entry)')
 
 # Show that the view check fails on bad views
 test-views-bad:
 	VIEWS_DIR=$(VIEWS_DIR) BAD_DIR=$(VIEW_BAD_DIR) CHECK_THREADS=$(VIEW_CHECK_THREADS) VIEW_MACROS="$(VIEW_MACROS)" \
 	    OPENROAD_RUN="$(OPENROAD_RUN)" PYTHON_EXE=$(PYTHON_EXE) tests/views_bad/run.sh
+
+# Show that the correlation with sign-off fails on bad inputs
+# It needs the views, their check and the sign-off run of this layout.
+VIEW_CORRELATION_BAD_DIR ?= $(FLOW_DIR)/views_correlation_bad
+.PHONY: test-view-correlation-bad
+test-view-correlation-bad:
+	VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) SIGNOFF_DIR=$(VIEW_SIGNOFF_DIR) LAYOUT_DEF=$(VIEW_LAYOUT_DEF) \
+	    BAD_DIR=$(VIEW_CORRELATION_BAD_DIR) CHECK_THREADS=$(VIEW_CHECK_THREADS) OPENROAD_RUN="$(OPENROAD_RUN)" \
+	    PYTHON_EXE=$(PYTHON_EXE) tests/views_bad/run_correlation.sh
 
 # Compare the timing views with the block's own port timing
 # The flat block is timed with the hand-off netlist and parasitics, once in

@@ -46,9 +46,11 @@ signoff:
 	        signoff run $$config --out $(SIGNOFF_OUT_ROOT)/$$name $(SIGNOFF_FLAGS) | tee build/signoff_$$name.log; \
 	        [ "$${PIPESTATUS[0]}" -eq 0 ] || failed="$$failed sign-off:$$name"; \
 	    done; \
+	    first_config=$$(basename $$(echo $$product_configs | cut -d' ' -f1) .toml); \
 	    for check in $(SIGNOFF_CHECKS); do \
 	        echo "signoff: make PRODUCT=$$product $$check"; \
 	        $(MAKE) --no-print-directory PRODUCT=$$product $$check SCAN_NETLIST=build/$$product/final/dse.v \
+	            VIEW_SIGNOFF_DIR=$(SIGNOFF_OUT_ROOT)/$$first_config \
 	            SCAN_REFERENCE=build/$$product/place/dse.v FINAL_DEF=build/$$product/final/dse.def \
 	            EQ_FINAL_NETLIST=build/$$product/final/dse.v || failed="$$failed $$product:$$check"; \
 	    done; \

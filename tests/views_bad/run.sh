@@ -11,7 +11,7 @@ threads=${CHECK_THREADS:-4}
 macros=${VIEW_MACROS:-fakeram_256x64}
 
 # Check inputs
-for view in dse.gds dse.lef dse.v dse.spef dse_func.sdc dse_shift.sdc dse_SS.lib; do
+for view in dse.gds dse.lef dse.v dse.spef dse_func_SS.sdc dse_shift_SS.sdc dse_SS.lib; do
     if [ ! -s "$views/$view" ]; then
         echo "views_bad: missing $views/$view"
         exit 1
@@ -138,16 +138,16 @@ run_case gds_truncated "^check_views: FAIL gds" check_gds "$folder"
 
 # Cut the parasitics in half
 folder=$(truncate_view spef_truncated dse.spef)
-run_case spef_truncated "^check_views: FAIL spef_" check_session "$folder" netlist-SS
+run_case spef_truncated "^check_views: FAIL spef_" check_session "$folder" netlist-SS-func
 
 # Hold scan_en on its port in the shift constraints
 # The clock gates then pass no rising edge, and the registers behind them
 # leave their endpoints unconstrained.
-folder=$(edit_view sdc_shift_port_hold dse_shift.sdc 's/^set_case_analysis 1 \[get_pins .*\n//mg; s/^(set_timing_derate )/set_case_analysis 1 [get_ports {scan_en}]\n$1/m')
+folder=$(edit_view sdc_shift_port_hold dse_shift_SS.sdc 's/^set_case_analysis 1 \[get_pins .*\n//mg; s/^(set_timing_derate )/set_case_analysis 1 [get_ports {scan_en}]\n$1/m')
 run_case sdc_shift_port_hold "^check_views: FAIL sdc_shift: There are [0-9]+ unconstrained endpoints" check_session "$folder" netlist-SS-shift
 
 # Make cfg_clk a virtual clock in the shift constraints
-folder=$(edit_view sdc_shift_virtual_clock dse_shift.sdc 's/^(create_clock -name cfg_clk -period \S+) \[get_ports \{cfg_clk\}\]/$1/m; s/^set_propagated_clock \[get_clocks \{cfg_clk\}\]\n//m')
+folder=$(edit_view sdc_shift_virtual_clock dse_shift_SS.sdc 's/^(create_clock -name cfg_clk -period \S+) \[get_ports \{cfg_clk\}\]/$1/m; s/^set_propagated_clock \[get_clocks \{cfg_clk\}\]\n//m')
 run_case sdc_shift_virtual_clock "^check_views: FAIL sdc_shift: There are [0-9]+ unclocked register" check_session "$folder" netlist-SS-shift
 
 # Give the verdict
