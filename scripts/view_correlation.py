@@ -13,8 +13,8 @@ For every mode, corner and side (setup and hold) this compares:
 * the 20 worst endpoints of each side: each endpoint's slack in the other
   timing, which must exist and lie within the tolerance.
 
-Any missing file, corner, section or figure, and any line that does not
-parse, fails the check. Exit status 0 only when every comparison holds.
+Any missing file, corner, section or figure, any line that does not parse,
+and a file whose last line is cut, fails the check. Exit status 0 only when every comparison holds.
 """
 
 import argparse
@@ -39,6 +39,8 @@ def read_signoff(path):
     worst = {}
     with open(path, encoding="utf-8") as source:
         for number, line in enumerate(source, 1):
+            if not line.endswith("\n"):
+                raise CheckError(f"{path}:{number}: the last line is cut")
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "slack":
                 if len(fields) != 7 or fields[1] not in SIDES:
@@ -72,6 +74,8 @@ def read_views(path):
     ends = {"max": {}, "min": {}}
     with open(path, encoding="utf-8") as source:
         for number, line in enumerate(source, 1):
+            if not line.endswith("\n"):
+                raise CheckError(f"{path}:{number}: the last line is cut")
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 5 or fields[0] not in SIDES:
                 raise CheckError(f"{path}:{number}: unparsed line")
@@ -202,7 +206,7 @@ def main():
     if len(failures) > 40:
         print(f"view_correlation: FAIL {len(failures) - 40} more differences")
     if failures:
-        print(f"view_correlation: FAIL {len(failures)} differences beyond {tolerance} ps or missing figures")
+        print(f"view_correlation: FAIL {len(failures)} findings: differences beyond {tolerance} ps, or figures missing or unreadable")
         return 1
     print(f"view_correlation: PASS {len(rows)} figures within {tolerance} ps of sign-off")
     return 0

@@ -134,7 +134,7 @@ run_case layout_other "^view_correlation: FAIL .* judged DEF" \
 mkdir -p "$work/endpoints_cut/netlist-SS-func"
 size=$(stat -c %s "$checks/netlist-SS-func/endpoints.tsv")
 head -c $((size / 2 + 7)) "$checks/netlist-SS-func/endpoints.tsv" > "$work/endpoints_cut/netlist-SS-func/endpoints.tsv"
-run_case endpoints_cut "^view_correlation: FAIL .*(unparsed|no (setup|hold) path ends|has no path end)" \
+run_case endpoints_cut "^view_correlation: FAIL .*(the last line is cut|unparsed)" \
     "$python" scripts/view_correlation.py --signoff "$signoff" --checks "$work/endpoints_cut" --layout "$layout" \
     --modes func --corners SS
 
