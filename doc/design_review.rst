@@ -331,3 +331,39 @@ trial placement at 833 ps (runs/rect_floorplan.rst).
        reports utilization over the core.
      - the goals check (die_area_um2) with signoff/dse_rect.toml;
        ``make PRODUCT=dse_rect check-floorplan-final``
+
+Review of the hand-off constraints
+----------------------------------
+
+Release 2.2 reviewed the hand-off constraints against the block's sign-off
+timing on the same layouts (runs/release_2.2.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The functional constraints view was one file for every corner, and
+       its port delays named one reference register, chosen by the layout
+       tool's timer at SS. At FF the L's views read 0.0 ps of hold on
+       rr_data[554] to u_datapath.u_ingress.ingress_data[554], where
+       sign-off reads +1.2 ps, because the clock reaches that register
+       1.2 ps before the one that sign-off references at FF; at FF the
+       views were 1.7 ps kinder in setup (snp_addr[0] to cmd_valid), and at
+       TT 2.7 ps stricter in hold. The shift view timed scan_en into the
+       clock gates' test enables, which sign-off holds, and read 134.7 ps
+       less setup slack at SS.
+     - serious
+     - One constraints file a mode and corner (dse_func_SS.sdc to
+       dse_shift_FF.sdc), each written by openroad with that corner's
+       libraries alone, the final DEF and the SPEF, so that each port delay
+       names the register that sign-off chooses at the corner; the shift
+       files take the paths from scan_en out with a false path.
+     - the correlation of ``make check-views`` with the sign-off run, and
+       ``make test-view-correlation-bad`` (the SS file read at FF, a SPEF
+       with its capacitances scaled by 1.3)

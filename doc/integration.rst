@@ -12,7 +12,11 @@ supply that the block needs from the chip, the budgets it was closed to, and
 the views you get with it. The behaviour at the ports is in the interface
 specification, and the floorplan and clocking in the plan.
 
-The current release is 2.1. Its L is release 2.0's layout, rebuilt from the
+The current release is 2.2. It re-issues the hand-off constraints of both
+products, one file a mode and corner, so that they time the ports as the
+block's sign-off timing does (Which constraints file at which corner); both
+layouts and all other views are release 2.1's. Its L is release 2.0's
+layout, rebuilt from the
 same tree with the same final DEF, and the sections up to The 1.2 GHz grade
 describe it with release 2.0's figures. Release 2.0 was a new layout of
 release 1.2's RTL. It was placed,
@@ -326,7 +330,9 @@ and ``make test-views-bad`` shows it failing on ten bad views (a pin dropped
 from the LEF, its supply pins moved to M8, its obstructions left out, the
 notch closed on M7, the slow Liberty cut in half, the setup arcs of rr_valid
 removed, the GDS and the SPEF cut in half, and the shift constraints with
-scan_en held on its port or with cfg_clk made a virtual clock).
+scan_en held on its port or with cfg_clk made a virtual clock). It then
+compares the views' timing with the sign-off run of the same layout (Which
+constraints file at which corner, below).
 
 ``dse.gds``
     The final stage's merge of the routed layout with the kit's cell layouts.
@@ -369,46 +375,50 @@ scan_en held on its port or with cfg_clk made a virtual clock).
     (compared from its 20th line on, on releases 1.0, 1.1 and 2.0).
     The check fails if a driver with loads has no parasitics. The unused
     carry outputs of adder cells and the unread spare lane drive nothing and
-    have none. With the netlist and the functional constraints, timed in
-    openroad, it gives the worst slacks below, in ps, beside those of the
-    sign-off run at 1.2 GHz. Hold reads 0.1 ps above sign-off's at SS, and
-    2.7 ps below it at TT and 1.2 ps below at FF.
+    have none. Release 2.2 compared it with the sign-off run's extraction of
+    the same layout once more: only the ``*DATE`` line differs, so the
+    parasitics cause none of the differences that release 2.1's views showed
+    (runs/release_2.2.rst).
 
-    ======== ========= ================= ========= =================
-    Corner   Setup     Setup, sign-off   Hold      Hold, sign-off
-    ======== ========= ================= ========= =================
-    SS       21.6      21.6              9.9       9.8
-    TT       129.4     130.2             4.8       7.5
-    FF       188.1     186.4             0.0       1.2
-    ======== ========= ================= ========= =================
-
-``dse_func.sdc``, ``dse_shift.sdc``
-    Each mode's constraints as read after the parasitics, written out in
-    full. The functional view is the 1.2 GHz grade's, with clk at 833 ps,
+``dse_func_SS.sdc``, ``dse_func_TT.sdc``, ``dse_func_FF.sdc``, ``dse_shift_SS.sdc``, ``dse_shift_TT.sdc``, ``dse_shift_FF.sdc``
+    Each mode's constraints at each corner, as read after the parasitics
+    and written out in full: one file a mode and corner, so read each only
+    with that corner's libraries (Which constraints file at which corner).
+    The functional files are the 1.2 GHz grade's, with clk at 833 ps,
     cfg_clk at 1666 ps and that grade's budgets. For a 1.0625 GHz part, time
     the block with 941 ps, 1882 ps and the budgets of that grade (Port
     timing). The port delays name a register clock pin of this netlist as
-    their reference, so they serve only with it. The check reads the
-    functional constraints at SS, TT and FF and the shift constraints at SS,
-    each with the netlist and the SPEF, and fails on a message, an
-    unconstrained endpoint or an unclocked register.
+    their reference, so they serve only with it. The check reads every file
+    with the netlist and the SPEF at its corner, and fails on a message, an
+    unconstrained endpoint or an unclocked register, and then on any
+    difference from sign-off beyond 0.5 ps.
 
-    The shift view differs from the block's shift constraints in one point,
-    which a comment above its case analysis gives. The constraints hold
-    scan_en at 1 on its port. OpenSTA then passes no rising clock edge through
-    the kit's ICG cells, because the condition of the cell's falling-only
-    clock arc is true whenever SE is 1, and that turns off its default arc.
-    The registers behind the clock gates (615 in release 2.0) keep their clock
-    but are never timed. The view therefore holds SE of the 13,851 scan flops
-    at 1, and leaves SE of the clock gates free, so that the timer passes the
-    clock through each gate, as the gate does in shift. If your chip holds its
-    scan enable by case analysis ahead of the block, hold the block's flop
-    pins in the same way. The figures below are in ps at SS. The first three
-    rows are from ``make views`` and ``make check-views`` on the release 1.0
-    layout (commit 7a1d95c), with release 1.0's shift view (scan_en held on
-    the port) and with this one, beside the sign-off run's shift mode. The
-    next two are release 1.1's, and the last two release 2.0's, beside the
-    shift mode of the sign-off run at 1.2 GHz.
+    The shift files differ from the block's shift constraints in two points,
+    each with a comment in the file. The constraints hold scan_en at 1 on its
+    port. OpenSTA then passes no rising clock edge through the kit's ICG
+    cells, because the condition of the cell's falling-only clock arc is true
+    whenever SE is 1, and that turns off its default arc. The registers
+    behind the clock gates (615 in release 2.0) keep their clock but are
+    never timed. The view therefore holds SE of the 13,851 scan flops at 1,
+    and leaves SE of the clock gates free, so that the timer passes the clock
+    through each gate, as the gate does in shift. If your chip holds its scan
+    enable by case analysis ahead of the block, hold the block's flop pins in
+    the same way. With SE free, scan_en would reach the clock gates' test
+    enables as data, with its 3 ns input budget; the block's shift timing
+    holds the port and times no such path. Up to release 2.1 the view timed
+    them, and they set its worst setup path (release 2.0's L: scan_en on
+    cfg_clk to SE of ``u_datapath.g_lane[3].u_decode.u_gate_stage7``,
+    +6,319.9 ps at SS, against +6,454.6 ps at sign-off). Since release 2.2
+    each shift file sets a false path from scan_en: shift holds scan_en at 1,
+    so no edge leaves it in that mode, and the session that writes the file
+    walks the scan enable tree and stops unless every load it leaves free is
+    a clock gate's test enable. The figures below are in ps at SS. The first
+    three rows are from ``make views`` and ``make check-views`` on the
+    release 1.0 layout (commit 7a1d95c), with release 1.0's shift view
+    (scan_en held on the port) and with the flop pins held, beside the
+    sign-off run's shift mode. The next two are release 1.1's, the next two
+    release 2.0's L, beside the shift mode of the sign-off run at 1.2 GHz,
+    and the last one release 2.2's L with the false path.
 
     ============================== ============= ======== ======
     Shift constraints              Unconstrained Setup    Hold
@@ -420,13 +430,90 @@ scan_en held on its port or with cfg_clk made a virtual clock).
     1.1, sign-off                  0             6419.7   10.8
     2.0, held on the flop pins     0             6319.9   9.9
     2.0, sign-off                  0             6454.6   9.8
+    2.2, with the false path       0             6454.6   9.8
     ============================== ============= ======== ======
 
-    The view also times scan_en to SE of each clock gate, which sign-off
-    holds constant. Its 3 ns input budget sets the worst setup path, in
-    release 2.0 from scan_en on cfg_clk to the clock gate
-    ``u_datapath.g_lane[3].u_decode.u_gate_stage7``. Hold reads 0.1 ps better
-    than sign-off, as in functional mode at SS.
+Which constraints file at which corner
+--------------------------------------
+
+The block's constraints count every port budget from the mean arrival of
+the port's clock at the block's registers (Port timing). In an SDC that is a
+``-reference_pin`` on each ``set_input_delay`` and ``set_output_delay``: the
+register clock pin whose arrival lies nearest the mean, chosen at each corner
+by the block's sign-off timing. The register differs by corner, since the
+tree's branches do not scale alike, so each corner has a file of its own,
+which names the register chosen there:
+
+=============== ==================== ====================================================
+Mode and corner File                 Use with
+=============== ==================== ====================================================
+func, SS        ``dse_func_SS.sdc``  ``dse_SS.lib``, or the netlist with the SS libraries
+func, TT        ``dse_func_TT.sdc``  ``dse_TT.lib``, or the netlist with the TT libraries
+func, FF        ``dse_func_FF.sdc``  ``dse_FF.lib``, or the netlist with the FF libraries
+shift, SS       ``dse_shift_SS.sdc`` the netlist with the SS libraries
+shift, TT       ``dse_shift_TT.sdc`` the netlist with the TT libraries
+shift, FF       ``dse_shift_FF.sdc`` the netlist with the FF libraries
+=============== ==================== ====================================================
+
+Load one corner's libraries, ``dse.spef`` and that corner's file in a
+session, read the SPEF again after the file (a load that an SDC sets after
+the parasitics is not timed until they are read again), and keep the files'
+propagated clocks, derates and uncertainties. The figures below were timed
+so in openroad, with clock reconvergence pessimism removal on, as in the
+block's sign-off timing. Each file is written by openroad in a session with
+that corner's libraries alone, the final DEF and the SPEF, as sign-off
+times the layout; the layout tool's own timer chose another register at
+every corner, and on the L read FF setup 3.4 ps below sign-off's.
+
+Up to release 2.1 the views held one functional and one shift file for every
+corner, which referenced the ports to one register chosen at SS. The
+delivered files then gave you less hold margin at TT and FF than the block
+has, and at FF on the L more setup margin (runs/release_2.2.rst has the
+causes and paths). The correlation, worst slack in ps, from ``make
+check-views`` in the working build of release 2.2 (the views of release 2.1
+as delivered, the same file at every corner, and release 2.2's files) beside
+the sign-off run of the same layout at 1.2 GHz:
+
+The L (signoff/dse_1200.toml):
+
+============ =============== ========= ========= ============== ========= =========
+Mode, corner Setup, sign-off 2.1 views 2.2 views Hold, sign-off 2.1 views 2.2 views
+============ =============== ========= ========= ============== ========= =========
+func SS      +21.6           +21.6     +21.6     +9.8           +9.9      +9.8
+func TT      +130.2          +129.4    +130.2    +7.5           +4.8      +7.5
+func FF      +186.4          +188.1    +186.4    +1.2           +0.0      +1.2
+shift SS     +6,454.6        +6,319.9  +6,454.6  +9.8           +9.9      +9.8
+shift TT     +6,593.5        +6,495.5  +6,593.5  +7.5           +4.8      +7.5
+shift FF     +6,668.9        +6,582.0  +6,668.9  +1.2           +0.0      +1.2
+============ =============== ========= ========= ============== ========= =========
+
+The derivative (signoff/dse_rect.toml):
+
+============ =============== ========= ========= ============== ========= =========
+Mode, corner Setup, sign-off 2.1 views 2.2 views Hold, sign-off 2.1 views 2.2 views
+============ =============== ========= ========= ============== ========= =========
+func SS      +28.6           +28.7     +28.6     +7.2           +7.4      +7.2
+func TT      +136.1          +134.2    +136.1    +6.2           +7.5      +6.2
+func FF      +194.9          +192.8    +194.9    +2.1           +2.1      +2.1
+shift SS     +6,382.0        +6,292.6  +6,382.0  +7.2           +7.4      +7.2
+shift TT     +6,534.9        +6,473.6  +6,534.9  +6.2           +7.5      +6.2
+shift FF     +6,616.7        +6,566.0  +6,616.7  +2.1           +2.1      +2.1
+============ =============== ========= ========= ============== ========= =========
+
+With release 2.2's files every worst slack, and each of the 20 worst
+endpoints of either timing, lies within 0.05 ps of sign-off's. The L's hold
+at FF reads +1.2 ps in its views, as at sign-off.
+
+``make check-views`` fails if a view's worst setup or hold slack lies more
+than 0.5 ps above sign-off's at any mode and corner, or more than 0.5 ps
+below it unless an engine difference is named, or if any of the 20 worst
+endpoints of either timing is missing from the other or differs by more
+than 0.5 ps. It fails as well on a missing sign-off report, corner or
+figure, and if the sign-off run judged another final DEF. ``make
+test-view-correlation-bad`` shows it failing on the SS file read at FF (the
+form of release 2.1), a SPEF with every capacitance scaled by 1.3, a
+sign-off folder without its timing reports, another layout and a cut
+endpoint list.
 
 Timing views against the block
 ------------------------------
@@ -845,7 +932,8 @@ TT and +194.9 at FF (snp_addr[0] to the sequencer's cmd_valid register, as
 on the L); hold +7.2 at SS and +6.2 at TT (rr_data[573] to its ingress
 register) and +2.1 at FF (a macro's write-data register to its wd_in pin).
 Shift: setup +6.38 ns at SS. The timing views read hold at FF of +2.1 ps
-with their netlist and parasitics (the L's views: 0.0 ps). Against the
+with their netlist and parasitics (the L's views: 0.0 ps up to release 2.1,
++1.2 ps since release 2.2, as at sign-off). Against the
 block's own port timing (``make PRODUCT=dse_rect liberty-ports``) the views
 are stricter on 20 ports at SS, by up to 12.5 ps, and 17 at FF, by up to
 9.6 ps (the configuration address, rst_n and seven snoop address bits), and

@@ -21,8 +21,11 @@ own built to the 1.2 GHz grade's constraints:
   abuts the engine's right edge, signed off at 1.2 GHz
   (signoff/dse_rect.toml).
 
-Release 2.1 is the current release. Its L is release 2.0's layout, rebuilt
-from the same tree with the same final DEF.
+Release 2.2 is the current release. It re-issues the hand-off constraints
+of both products, one file a mode and corner, so that they time the ports as
+sign-off does at every corner; both layouts are release 2.1's, with the same
+final DEFs. Its L is release 2.0's layout, rebuilt from the same tree with
+the same final DEF.
 
 ![Routed dse, the L, signal wires on M2 to M7](runs/layout/dse.png)
 
@@ -74,6 +77,80 @@ working builds of the same final DEFs (runs/release_2.1.rst).
 
 Energy a line is the power times two cycles, since the block takes a line
 every two cycles on the workload.
+
+## Release 2.2
+
+Release 2.2 re-issues the hand-off constraints of both products from the
+same final databases. Its release runs and their verdicts are in
+runs/release_2.2.rst (Release runs).
+
+* **The constraints by corner.** Release 2.1 delivered one functional and
+  one shift constraints file for every corner. Their port delays counted
+  from one reference register, chosen by the layout tool's timer at SS,
+  while the block's constraints and sign-off reference each corner's ports
+  to the register nearest that corner's mean clock arrival. The views now
+  hold `dse_func_SS.sdc`, `dse_func_TT.sdc`, `dse_func_FF.sdc`,
+  `dse_shift_SS.sdc`, `dse_shift_TT.sdc` and `dse_shift_FF.sdc`, each
+  written by openroad with that corner's libraries alone, the final DEF
+  and the SPEF, and each names the reference registers of sign-off's
+  effective constraints at its mode and corner. The shift files also set a
+  false path from scan_en, which shift holds at 1: the view leaves the
+  clock gates' test enables free, and release 2.1's view timed scan_en into
+  them, which sign-off does not.
+* **The correlation.** Worst slack in ps, views against the sign-off run of
+  the same layout at 1.2 GHz (`make check-views` with the check of commit
+  4aa0a93 in the working build, whose final DEFs are the ones below;
+  runs/view_correlation_2.2.txt has the check's lines):
+
+  | Product, mode, corner | Setup, sign-off | 2.1 views | 2.2 views | Hold, sign-off | 2.1 views | 2.2 views |
+  |---|---|---|---|---|---|---|
+  | L func SS | +21.6 | +21.6 | +21.6 | +9.8 | +9.9 | +9.8 |
+  | L func TT | +130.2 | +129.4 | +130.2 | +7.5 | +4.8 | +7.5 |
+  | L func FF | +186.4 | +188.1 | +186.4 | +1.2 | 0.0 | +1.2 |
+  | L shift SS | +6,454.6 | +6,319.9 | +6,454.6 | +9.8 | +9.9 | +9.8 |
+  | L shift TT | +6,593.5 | +6,495.5 | +6,593.5 | +7.5 | +4.8 | +7.5 |
+  | L shift FF | +6,668.9 | +6,582.0 | +6,668.9 | +1.2 | 0.0 | +1.2 |
+  | dse_rect func SS | +28.6 | +28.7 | +28.6 | +7.2 | +7.4 | +7.2 |
+  | dse_rect func TT | +136.1 | +134.2 | +136.1 | +6.2 | +7.5 | +6.2 |
+  | dse_rect func FF | +194.9 | +192.8 | +194.9 | +2.1 | +2.1 | +2.1 |
+  | dse_rect shift SS | +6,382.0 | +6,292.6 | +6,382.0 | +7.2 | +7.4 | +7.2 |
+  | dse_rect shift TT | +6,534.9 | +6,473.6 | +6,534.9 | +6.2 | +7.5 | +6.2 |
+  | dse_rect shift FF | +6,616.7 | +6,566.0 | +6,616.7 | +2.1 | +2.1 | +2.1 |
+
+  Every difference of release 2.1 above 0.5 ps has its cause and paths in
+  runs/release_2.2.rst: the one reference register (func and shift at TT
+  and FF), the layout tool's own choice of it (up to 0.2 ps at SS), and
+  scan_en timed into the clock gates (shift setup). The parasitics are not
+  a cause: the SPEF equals sign-off's extraction apart from its date. With
+  release 2.2's files every worst slack and each of the 20 worst endpoints
+  of either timing lies within 0.05 ps of sign-off's. The L's hold at FF is
+  +1.2 ps at sign-off and +1.2 ps in its views (release 2.1's views:
+  0.0 ps).
+* **The check.** `make check-views` ends with the correlation
+  (scripts/view_correlation.py) and fails, naming the mode, corner and
+  figure, where a view is kinder than sign-off by more than 0.5 ps, or
+  stricter without a named engine difference, on any of the 20 worst
+  endpoints of either timing, on a missing sign-off report, corner or
+  figure, and on another layout than sign-off judged. `make signoff` runs
+  it on both products after the sign-off runs. `make
+  test-view-correlation-bad` shows it failing on the SS file read at FF
+  (release 2.1's form), a SPEF with its capacitances scaled by 1.3, a
+  sign-off folder without timing reports, another layout and a cut
+  endpoint list, on both products.
+* **Unchanged.** Both final DEFs keep their SHA-256 (the L
+  43e6358460290bd9f7271a4d2779d166c0108ce9c03daa3d321dab2b6fb1091e, the
+  derivative e2657fa0bf8fdb017586ddc463f7aca8a96dac63e50375801540faf4118e304f).
+  The netlist, abstract and GDS views are the same files, the timing views
+  the same apart from their dates, the SPEF apart from its date line. The
+  RTL, the bench and constraints/ did not change (`git diff f76344e HEAD --
+  rtl tb constraints` is empty).
+
+runs/release_2.2.rst is the record: the causes with their paths, the views
+before and after, the check and its bad inputs, the hashes, the release runs
+and what was not run. doc/integration.rst (Which constraints file at which
+corner) tells the integrator which file goes with which corner, and
+doc/design_review.rst (Review of the hand-off constraints) has the finding
+as row 21.
 
 ## Release 2.1
 
@@ -203,6 +280,8 @@ Closed:
 * The 1.2 GHz grade on the L: measurement, constraints, layout, sign-off at
   both grades in func and shift, views, integration notes
   (doc/integration.rst, The 1.2 GHz grade).
+* The hand-off constraints by mode and corner, correlated with sign-off on
+  both products (runs/release_2.2.rst).
 * The rectangular derivative: floorplan and trial placement
   (runs/rect_floorplan.rst), layout, sign-off at 1.2 GHz in func and shift,
   views, the abstract against the L's, integration notes
@@ -212,11 +291,13 @@ Closed:
   chains, the four-state reset check, the floorplan check on the placed and
   the final layouts (outline, utilization over the core, SLVT share, pins by
   edge, macros, chains, layers), the read-back of every hand-off view in both
-  modes, the final netlist's equivalence proof, the power breakdown, the
+  modes at every corner and its correlation with sign-off, the final
+  netlist's equivalence proof, the power breakdown, the
   abstract against the earlier one, each seen to fail on its bad input
   (`make checks-bad`, `make test-floorplan-bad` and `make PRODUCT=dse_rect
-  test-floorplan-bad`, `make test-views-bad` and its `PRODUCT=dse_rect`
-  form, `make test-power-bad`, `make test-view-diff-bad`, `make
+  test-floorplan-bad`, `make test-views-bad` and `make
+  test-view-correlation-bad` with their `PRODUCT=dse_rect` forms, `make
+  test-power-bad`, `make test-view-diff-bad`, `make
   PRODUCT=dse_rect test-view-diff-rect-bad`, runs/equivalence_final.rst).
   Port register skew is the sign-off command's own check, so no script of
   the project measures it.
@@ -228,10 +309,10 @@ Open and known weaknesses:
   view derated by 10%, and power and IR drop on its Liberty view's figure
   (about 3.4 mW a macro at 1.2 GHz). These figures are estimates.
 * Hold at FF has 1.2 ps of margin at sign-off on the L, on a read-return
-  input, and 0.0 ps in the L's hand-off views at FF; the derivative has
-  2.1 ps in both, with a 3 ps routed pad that cost 70 hold buffers over a
-  2 ps pad (runs/release_2.1.rst). The L was not rebuilt with the larger
-  pad, since its final DEF is kept as released.
+  input, and the same in the L's hand-off views since release 2.2; the
+  derivative has 2.1 ps in both, with a 3 ps routed pad that cost 70 hold
+  buffers over a 2 ps pad (runs/release_2.1.rst). The L was not rebuilt
+  with the larger pad, since its final DEF is kept as released.
 * The sign-off RTL check leaves compare points to random cycles where its
   proof runs out of time, re-encoder check bits among them
   (runs/equivalence_points.rst): 453 of 43,072 in each record run of release
@@ -248,14 +329,17 @@ Open and known weaknesses:
   at FF; the derivative: 20 by up to 12.5 ps and 17 by up to 9.6 ps), where
   the layout tool that writes them adds a delay for two inputs of one cell on
   one net, which the sign-off timer does not (doc/integration.rst, Timing
-  views against the block).
+  views against the block). `make liberty-ports` ran again at release 2.2
+  on both products and gave the same figures.
 * Mutant draws with seeds 2 and 3, beside the sign-off default, left two
   survivors on release 1.1 (a stage valid of decode lane 1 or 2 stuck at 1),
   reasoned from the RTL not to be observable, not proved; they were not
   drawn again at this release.
 * Two lanes were estimated, not built (runs/synthesis_lanes.rst).
 * The make targets of release 1.2's metal change (`make start-1.1`, `eco-*`)
-  were not run at releases 2.0 and 2.1; rebuild release 1.2 from its commit.
+  were not run at releases 2.0, 2.1 and 2.2; rebuild release 1.2 from its
+  commit. Their view comparison no longer takes the constraints views,
+  which have no namesake across releases 1.1 and 2.2.
 
 ## Using it
 
@@ -299,15 +383,15 @@ The other targets:
 | `make views` | hand-off views of the layout |
 | `make view-diff`, `make test-view-diff-bad` | the abstract against release 1.2's (`VIEWS_BEFORE`): outline and pins must be equal; the comparison on bad abstracts |
 | `make PRODUCT=dse_rect view-diff-rect`, `test-view-diff-rect-bad` | the derivative's abstract against the L's (`VIEWS_L`): pin set, direction, use, layer class against the edge, order along every edge and supply pins must hold; the comparison on bad abstracts |
-| `make start-1.1`, `make eco-*` | release 1.2's metal change on release 1.1's layout (kept from release 1.2, not run at releases 2.0 and 2.1; rebuild release 1.2 from commit c319f29) |
-| `make check-views` | reads every view back; `make test-views-bad` shows it failing on bad views |
+| `make start-1.1`, `make eco-*` | release 1.2's metal change on release 1.1's layout (kept from release 1.2, not run at releases 2.0, 2.1 and 2.2; rebuild release 1.2 from commit c319f29) |
+| `make check-views` | reads every view back and compares the views' timing with the sign-off run of the same layout (`VIEW_SIGNOFF_DIR`, the product's first configuration by default); `make test-views-bad` shows it failing on bad views, `make test-view-correlation-bad` its correlation on bad inputs |
 | `make liberty-ports` | the timing views against the block's own port timing |
 | `make hold-groups`, `make hold-correlation` | hold buffers by endpoint group; flow against sign-off hold slack |
 | `make power-breakdown` | power and area of the final layout by cell group (`POWER_SIGNOFF_DIR`); `make test-power-bad` shows it failing on altered power files |
 | `make scan-shift` | shift simulation through every scan chain |
 | `make xcheck` | four-state check of the control outputs after reset |
 | `make checks-bad` | the project's checks on bad inputs, each of which must fail |
-| `make signoff` | release 2.1 from a clean checkout, for each product in `PRODUCTS` (both by default): synthesis, layout, GDS, views and picture, then the sign-off command with each of the product's configurations (the L: signoff/dse_1200.toml and signoff/dse.toml; the derivative: signoff/dse_rect.toml), each into build/signoff/NAME, and the project's checks on its final layout, the final netlist's equivalence proof among them (outside CI); `SIGNOFF_FLAGS=--release` or `--record` is passed on, one at a time |
+| `make signoff` | release 2.2 from a clean checkout, for each product in `PRODUCTS` (both by default): synthesis, layout, GDS, views and picture, then the sign-off command with each of the product's configurations (the L: signoff/dse_1200.toml and signoff/dse.toml; the derivative: signoff/dse_rect.toml), each into build/signoff/NAME, and the project's checks on its final layout, the final netlist's equivalence proof and the views' correlation with sign-off among them (outside CI); `SIGNOFF_FLAGS=--release` or `--record` is passed on, one at a time |
 
 ### Hand-off views
 
@@ -325,12 +409,14 @@ working build of commit 99171ee:
 | Timing at SS, TT and FF, one corner a session, no input drivers | `dse_SS.lib`, `dse_TT.lib`, `dse_FF.lib` | 4,224,929, 4,229,583, 4,183,731 | new, at 833 ps |
 | Netlist with the scan ports and spares, without fill and taps | `dse.v` | 8,355,388 | a new netlist |
 | Parasitics of the routed layout | `dse.spef` | 118,519,196 | new |
-| Constraints of the func (833 ps) and shift modes | `dse_func.sdc`, `dse_shift.sdc` | 711,965 and 2,001,428 | new |
+| Constraints of the func (833 ps) and shift modes, one file a mode and corner (release 2.2) | `dse_func_SS.sdc`, `_TT`, `_FF`; `dse_shift_SS.sdc`, `_TT`, `_FF` | 711,849, 714,803, 676,845; 2,001,673, 2,004,627, 1,966,669 | new; one file a mode up to release 2.1 |
 
 The timing views hold arcs, not periods, and serve both parts. The
-functional constraints view is written at 833 ps; a chip that runs the block
-at 1.0625 GHz times its netlist and SPEF with constraints/dse_func.sdc
-instead. How each is made, what it was checked against and what it
+functional constraints views are written at 833 ps, one for each corner;
+read each only with its corner's libraries. A chip that runs the block at
+1.0625 GHz times its netlist and SPEF with constraints/dse_func.sdc
+instead. The constraints sizes are from the working build of release 2.2;
+the other views are release 2.1's files, unchanged. How each is made, what it was checked against and what it
 leaves out is in doc/integration.rst (Hand-off views).
 
 `make PRODUCT=dse_rect views` writes the derivative's views, the same set,
@@ -345,7 +431,7 @@ SHA-256 e2657fa0bf8fdb01...), equal to the working build's:
 | Timing at SS, TT and FF, one corner a session, no input drivers | `dse_SS.lib`, `dse_TT.lib`, `dse_FF.lib` | 4,234,552, 4,213,541, 4,308,016 | new, at 833 ps |
 | Netlist with the scan ports and spares, without fill and taps | `dse.v` | 8,317,809 | a new netlist of the same RTL |
 | Parasitics of the routed layout | `dse.spef` | 115,125,839 | new |
-| Constraints of the func (833 ps) and shift modes | `dse_func.sdc`, `dse_shift.sdc` | 797,187 and 2,086,650 | new |
+| Constraints of the func (833 ps) and shift modes, one file a mode and corner (release 2.2) | `dse_func_SS.sdc`, `_TT`, `_FF`; `dse_shift_SS.sdc`, `_TT`, `_FF` | 794,117, 795,005, 797,959; 2,083,941, 2,084,829, 2,087,783 | new; one file a mode up to release 2.1 |
 
 Results go to `build/`, which is not committed. `.ci/run` is the CI script.
 
