@@ -309,15 +309,40 @@ names (every case failed as expected, commit 4aa0a93).
 Release runs
 ------------
 
-``make signoff`` ran in clean checkouts with an empty build/ and HOME: the
-L's part in a checkout of commit 2b3e8b3 (``make signoff``, stopped once the
-L's checks had ended, before it started the derivative), and the
-derivative in a checkout of commit 4af8dc7 (``make signoff
-PRODUCTS=dse_rect``), side by side. The release runs, ``signoff run
-CONFIG --release`` for signoff/dse_1200.toml, signoff/dse.toml and
-signoff/dse_rect.toml, are made in those checkouts at the release commit,
-which changes no input of either layout; their verdicts follow in the next
-commit.
+``make signoff`` ran in two clean checkouts of commit 2f23827 with an
+empty build/ and HOME, side by side: ``make signoff PRODUCTS=dse`` (59
+minutes) and ``make signoff PRODUCTS=dse_rect`` (43 minutes). Both ended
+with status 0: ``SIGNOFF PASS dse_1200: 30 passed``, ``SIGNOFF PASS dse: 30
+passed`` and ``SIGNOFF PASS dse_rect: 30 passed`` (each with frozen,
+antenna, rebuilt and levels not applicable); on each product scan shift 32
+of 32 passed, the four-state check 12 of 12, the floorplan check of the
+final layout passed, every view was read back, the correlation ended
+``view_correlation: PASS 12 figures within 0.5 ps of sign-off``, and the
+final netlist's equivalence proof passed on 2,551 of 2,551 compare points.
+The final DEFs the checkouts built are the L's
+43e6358460290bd9f7271a4d2779d166c0108ce9c03daa3d321dab2b6fb1091e and the
+derivative's e2657fa0bf8fdb017586ddc463f7aca8a96dac63e50375801540faf4118e304f,
+the hashes above.
+
+The release runs followed in the same checkouts, at most two at once:
+``signoff run signoff/dse_1200.toml --release`` (25 minutes) and
+``signoff run signoff/dse_rect.toml --release`` (24 minutes) side by side,
+then ``signoff run signoff/dse.toml --release`` (16 minutes). They ended::
+
+    SIGNOFF PASS dse_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse_rect: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with nothing pending and the record compared, 20 of 20 items each;
+runs/signoff_2.2.txt has their check lines. Their figures equal release
+2.1's: the L at 833 ps +21.6 ps setup at SS and +1.2 ps hold at FF, at
+941 ps +80.6 ps and +1.2 ps, the derivative +28.6 ps and +2.1 ps. The
+sign-off RTL check left 128 of 43,072 compare points to random cycles in
+the L's runs and 131 in the derivative's. The correlation, run again on
+each release run's sign-off folder with the same view check results
+(``scripts/view_correlation.py --modes func shift --corners SS TT FF``),
+passed on both products, 12 figures each, with the figures of the table
+above.
 
 Not run
 -------

@@ -46,4 +46,6 @@ b028105    routed       +14.8 f   0.0 f     -5.6 f   0        0          56283 1
 681b91d    rect routed  +28.6     0.0       +2.1     0        0          56210 16760    release_2.1.rst
 65f386f    release      +21.6     0.0       +1.2     0        0          56673 16771    release_2.1.rst
 65f386f    rect release +28.6     0.0       +2.1     0        0          56210 16760    release_2.1.rst
+2f23827    release      +21.6     0.0       +1.2     0        0          56673 16771    release_2.2.rst
+2f23827    rect release +28.6     0.0       +2.1     0        0          56210 16760    release_2.2.rst
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================

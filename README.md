@@ -80,9 +80,24 @@ every two cycles on the workload.
 
 ## Release 2.2
 
-Release 2.2 re-issues the hand-off constraints of both products from the
-same final databases. Its release runs and their verdicts are in
-runs/release_2.2.rst (Release runs).
+Release 2.2 is commit 2f23827. It re-issues the hand-off constraints of
+both products from the same final databases and changes no input of either
+layout. `make signoff` in two clean checkouts of that commit with an empty
+build/ and HOME, side by side (`PRODUCTS=dse` 59 minutes, `PRODUCTS=dse_rect`
+43 minutes), built both products, passed every sign-off run and every own
+check, the correlation among them, and rebuilt both final DEFs with the
+hashes below. The release runs in those checkouts, `signoff run
+signoff/dse_1200.toml --release` (25 minutes) beside `signoff run
+signoff/dse_rect.toml --release` (24 minutes), then `signoff run
+signoff/dse.toml --release` (16 minutes), ended:
+
+    SIGNOFF PASS dse_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse_rect: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with nothing pending and the record compared, 20 of 20 items each
+(runs/release_2.2.rst, Release runs; runs/signoff_2.2.txt has their check
+lines). Their figures equal release 2.1's, which the columns above give.
 
 * **The constraints by corner.** Release 2.1 delivered one functional and
   one shift constraints file for every corner. Their port delays counted
@@ -316,8 +331,8 @@ Open and known weaknesses:
 * The sign-off RTL check leaves compare points to random cycles where its
   proof runs out of time, re-encoder check bits among them
   (runs/equivalence_points.rst): 453 of 43,072 in each record run of release
-  2.1, which ran two at a time, against 131 in the derivative's release run,
-  128 in the L's release run at 1.2 GHz and 128 in release 2.0's record. The
+  2.1, which ran two at a time, against 128 in the L's release runs of
+  release 2.2 and 131 in the derivative's, and 128 in release 2.0's record. The
   equivalence tool proves each final netlist in full.
 * 7,284 inverters sit on a flop's QN on the L (3.0 mW at 1.2 GHz) and 6,905
   on the derivative (3.5 mW); release 1.1's attempts to take them out were
