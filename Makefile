@@ -19,6 +19,11 @@ FLOW_DIR := build/$(PRODUCT)
 PRODUCT_SETTINGS := $(wildcard flow/product_$(PRODUCT).tcl)
 ifeq ($(PRODUCT),dse)
 PRODUCT_CONFIGS := signoff/dse_1200.toml signoff/dse.toml
+# The L's constraints views of the 1.0625 GHz grade, and its sign-off run
+VIEW_GRADES := 941
+VIEW_GRADE_SDC_941 := constraints/dse_func.sdc
+VIEW_GRADE_SIGNOFF_DIR_941 = $(SIGNOFF_OUT_ROOT)/dse
+VIEW_SHIFT_GRADES := 1.2 GHz (833 ps) and 1.0625 GHz (941 ps)
 POWER_SOURCES_TOML := signoff/dse_power.toml
 PICTURE_NAME := dse
 else

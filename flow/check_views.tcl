@@ -235,6 +235,105 @@ proc pin_way {shape edges} {
     return $best
 }
 
+# Check that a constraints view reads on its own
+# A delivered constraints file must read in any timer that reads SDC: each
+# command, and each command in brackets, must be one of SDC's, set only
+# for sdc_version; no variable, no source line, no procedure of the
+# sign-off command or of the project, and no path of this machine.
+set sdc_commands {
+    all_clocks all_inputs all_outputs all_registers create_clock create_generated_clock
+    current_design current_instance get_cells get_clocks get_lib_cells get_lib_pins get_libs
+    get_nets get_pins get_ports group_path set_case_analysis set_clock_gating_check
+    set_clock_groups set_clock_latency set_clock_sense set_clock_transition set_clock_uncertainty
+    set_data_check set_disable_timing set_drive set_driving_cell set_false_path set_fanout_load
+    set_hierarchy_separator set_ideal_latency set_ideal_network set_ideal_transition
+    set_input_delay set_input_transition set_load set_logic_dc set_logic_one set_logic_zero
+    set_max_capacitance set_max_delay set_max_fanout set_max_time_borrow set_max_transition
+    set_min_capacitance set_min_delay set_min_pulse_width set_multicycle_path
+    set_operating_conditions set_output_delay set_port_fanout_number set_propagated_clock
+    set_resistance set_sense set_timing_derate set_units set_wire_load_mode set_wire_load_model
+}
+# Keep what Tcl substitutes in a command
+# Backslash sequences and the text between braces are left out, so that
+# names such as {queue[246][6]$_DFFE_PP_/CLK} hold no command or variable.
+proc outside_braces {command} {
+    set kept ""
+    set depth 0
+    set length [string length $command]
+    for {set index 0} {$index < $length} {incr index} {
+        set char [string index $command $index]
+        if {$char eq "\\"} {
+            incr index
+        } elseif {$char eq "\{"} {
+            incr depth
+        } elseif {$char eq "\}" && $depth > 0} {
+            incr depth -1
+        } elseif {!$depth} {
+            append kept $char
+        }
+    }
+    return $kept
+}
+
+proc check_standalone {item file} {
+    global sdc_commands
+    if {![file readable $file]} {
+        fail $item "cannot read $file"
+        return 0
+    }
+    set source [open $file]
+    set text [read $source]
+    close $source
+    set findings {}
+    set command ""
+    set number 0
+    set first 0
+    foreach line [split $text \n] {
+        incr number
+        if {$command eq ""} {
+            set first $number
+            if {[regexp {^\s*(#|$)} $line]} {
+                continue
+            }
+        }
+        append command $line \n
+        if {![info complete $command] || [regexp {\\\n$} $command]} {
+            continue
+        }
+        set words [regexp -inline -all {\S+} [string map {\\\n " "} $command]]
+        set name [lindex $words 0]
+        if {$name eq "set"} {
+            if {[lindex $words 1] ne "sdc_version" || [llength $words] != 3} {
+                lappend findings "line $first sets a variable: [string trim $command]"
+            }
+        } elseif {$name ni $sdc_commands} {
+            lappend findings "line $first runs $name, which is no SDC command"
+        }
+        set bare [outside_braces $command]
+        foreach {- inner} [regexp -all -inline {\[\s*([^\s\]]+)} $bare] {
+            if {$inner ni $sdc_commands} {
+                lappend findings "line $first runs \[$inner\], which is no SDC command"
+            }
+        }
+        if {[string first "\$" $bare] >= 0} {
+            lappend findings "line $first reads a variable"
+        }
+        if {[regexp {(?:^|[\s\{\"\[])(~|/[A-Za-z0-9_.-]+/)} $command -> path]} {
+            lappend findings "line $first names a path of a file system, $path"
+        }
+        set command ""
+    }
+    if {$command ne ""} {
+        lappend findings "line $first starts a command that does not end"
+    }
+    if {[llength $findings]} {
+        fail $item "$file does not read on its own: [llength $findings] findings, first [lindex $findings 0]"
+        return 0
+    }
+    puts "check_views: figure $item [file tail $file]: $number lines of SDC commands only"
+    return 1
+}
+
 # Check the netlist with its parasitics at one corner
 # The netlist is linked against the kit's views, the SPEF must annotate
 # every net, and the mode's constraints must read without a message.
@@ -288,7 +387,11 @@ proc check_netlist {corner mode} {
         puts "check_views: figure spef_annotation every loaded driver annotated, $unannotated drivers without load"
     }
 
-    if {![read_view sdc_$mode [list read_sdc $views_dir/${design}_${mode}_$corner.sdc]]} {
+    set constraints $views_dir/${design}_${mode}_$corner.sdc
+    if {![check_standalone sdc_${mode}_standalone $constraints]} {
+        return
+    }
+    if {![read_view sdc_$mode [list read_sdc $constraints]]} {
         return
     }
 
@@ -479,7 +582,7 @@ proc check_model {corner ports} {
 if {$session eq "layout"} {
     read_lef $tech_lef
     check_abstract $views_dir/$design.lef $ports
-} elseif {[regexp {^netlist-([A-Z]+)(?:-([a-z]+))?$} $session -> corner mode]} {
+} elseif {[regexp {^netlist-([A-Z]+)(?:-((?:[0-9]+_)?[a-z]+))?$} $session -> corner mode]} {
     if {$mode eq ""} {
         set mode func
     }

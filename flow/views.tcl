@@ -9,6 +9,12 @@ set out_dir [stage_input STAGE_DIR $build_root/views]
 set view_session [stage_input VIEW_SESSION layout]
 set view_corner [stage_input VIEW_CORNER ""]
 set view_mode [stage_input VIEW_MODE func]
+# A grade other than the one the layout was built to gets constraints files
+# of its own, named with its core period (dse_941_func_SS.sdc); empty for
+# the build grade, whose files keep the names dse_MODE_CORNER.sdc.
+set view_grade [stage_input VIEW_GRADE ""]
+# Grades that a shift file serves, for its header
+set view_shift_grades [stage_input VIEW_SHIFT_GRADES ""]
 file mkdir $out_dir
 set_thread_count [stage_input VIEW_THREADS $layout_threads]
 
@@ -30,7 +36,10 @@ switch -- $view_session {
         if {$view_corner eq "" || $view_mode ni {func shift}} {
             error "views: a constraints session needs VIEW_CORNER and VIEW_MODE func or shift"
         }
-        set session $view_mode-$view_corner
+        if {$view_grade ne "" && ($view_mode ne "func" || ![string is digit $view_grade])} {
+            error "views: a grade's own constraints are functional and named by a period in ps, not $view_grade $view_mode"
+        }
+        set session [join [concat $view_grade [list $view_mode $view_corner]] -]
     }
     default {
         error "views: unknown session kind $view_session"
@@ -221,7 +230,8 @@ if {$view_session eq "timing"} {
 # file's header and the reasons for the shift view's pin holds and false
 # path are put in after it is written.
 if {$view_session eq "constraints"} {
-    set mode_constraints $out_dir/${design}_${view_mode}_$view_corner.sdc
+    set file_mode [join [concat $view_grade [list $view_mode]] _]
+    set mode_constraints $out_dir/${design}_${file_mode}_$view_corner.sdc
     file delete $mode_constraints
     write_sdc $mode_constraints
     set source [open $mode_constraints]
@@ -231,13 +241,24 @@ if {$view_session eq "constraints"} {
     if {![llength $references]} {
         error "views: $mode_constraints references no port delay to a register"
     }
+    if {$view_grade ne "" && abs([get_property [get_clocks clk] period] - $view_grade) > 0.01} {
+        error "views: $constraints gives clk [get_property [get_clocks clk] period] ps, not the grade's $view_grade ps"
+    }
+    set periods [lmap clock {clk cfg_clk} { format "%s %g ps" $clock [get_property [get_clocks $clock] period] }]
     set header [list \
-        "# Constraints of dse in $view_mode mode at the $view_corner corner" \
-        "# Read with the $view_corner timing libraries and dse.spef only. Each port" \
-        "# delay counts from the clock's arrival at the register nearest the mean" \
-        "# arrival of its clock at this corner, which -reference_pin names; the" \
-        "# files of the other corners name the register chosen at theirs." \
+        "# Constraints of dse in $view_mode mode at the $view_corner corner: [join $periods {, }]" \
+        "# Read with the netlist dse.v, its parasitics dse.spef and the kit's" \
+        "# $view_corner timing libraries. Each port delay counts from the clock's" \
+        "# arrival at the register nearest the mean arrival of its clock at this" \
+        "# corner, which -reference_pin names; the files of the other corners name" \
+        "# the register chosen at theirs. A chip that reads the block as a model" \
+        "# takes its port timing from the Liberty views instead, which hold no" \
+        "# register of the block." \
         "# Written from the final layout by flow/views.tcl."]
+    if {$view_mode eq "shift" && $view_shift_grades ne ""} {
+        lappend header "# Shift timing does not depend on the functional clock, so this file" \
+            "# serves every grade of the block: $view_shift_grades."
+    }
     set lines [linsert $lines 0 {*}$header]
     if {$view_mode eq "shift"} {
         set held_gates [llength [lmap pin $gates { expr {[sta::pin_sim_logic_value $pin] in {0 1} ? $pin : [continue]} }]]

@@ -35,7 +35,7 @@ VIEWS_INPUTS := $(FINAL_DIR)/dse.odb $(LAYOUT_SDC) $(LAYOUT_SETTINGS) flow/views
 # changes, so a stage reruns on new content and never on a new date alone.
 define hash_layout_inputs
 	@mkdir -p $(@D)
-	@{ echo "$(PNR_RUN)"; sha256sum $(1); } > $@.new
+	@{ echo "$(PNR_RUN)"; $(if $(2),echo "$(2)";) sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $(@D) changed"; fi
 endef
 
@@ -52,7 +52,7 @@ $(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) layout-inputs-changed
 	$(call hash_layout_inputs,$(FINAL_INPUTS))
 
 $(VIEWS_DIR)/inputs.sha256: $(VIEWS_INPUTS) layout-inputs-changed
-	$(call hash_layout_inputs,$(VIEWS_INPUTS))
+	$(call hash_layout_inputs,$(VIEWS_INPUTS),$(VIEW_HASH_SETTINGS))
 
 layout-inputs-changed:
 
@@ -110,12 +110,24 @@ VIEW_MODES := func shift
 OPENROAD_RUN ?= openroad -no_init -exit
 VIEW_THREADS ?=
 VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dse_$(mode)_$(corner).sdc))
-VIEW_FILES := $(VIEWS_DIR)/dse.gds $(VIEWS_DIR)/dse.lef $(VIEW_SDC_FILES) \
+# Functional constraints of the other grades
+# VIEW_GRADES names each grade that the product is signed off at beside the
+# one it is built to, by its core period in ps; VIEW_GRADE_SDC_PERIOD gives
+# that grade's functional constraints and VIEW_GRADE_SIGNOFF_DIR_PERIOD its
+# sign-off run. Each grade gets one functional file a corner,
+# dse_PERIOD_func_CORNER.sdc. The shift files serve every grade, which
+# VIEW_SHIFT_GRADES names in their header. The Makefile sets these for the L.
+VIEW_GRADES ?=
+VIEW_SHIFT_GRADES ?=
+VIEW_GRADE_SDC_FILES := $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dse_$(grade)_func_$(corner).sdc))
+VIEW_HASH_SETTINGS := $(strip $(foreach grade,$(VIEW_GRADES),grade $(grade) $(VIEW_GRADE_SDC_$(grade))) $(if $(VIEW_SHIFT_GRADES),shift serves $(VIEW_SHIFT_GRADES)))
+VIEW_FILES := $(VIEWS_DIR)/dse.gds $(VIEWS_DIR)/dse.lef $(VIEW_SDC_FILES) $(VIEW_GRADE_SDC_FILES) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dse_$(corner).lib)
 
 $(VIEWS_DIR)/inputs.sha256: $(VIEW_SHIFT_SDC)
-$(VIEW_SDC_FILES): SHELL := /bin/bash
-$(VIEW_SDC_FILES): .SHELLFLAGS := -o pipefail -ec
+$(VIEWS_DIR)/inputs.sha256: $(foreach grade,$(VIEW_GRADES),$(VIEW_GRADE_SDC_$(grade)))
+$(VIEW_SDC_FILES) $(VIEW_GRADE_SDC_FILES): SHELL := /bin/bash
+$(VIEW_SDC_FILES) $(VIEW_GRADE_SDC_FILES): .SHELLFLAGS := -o pipefail -ec
 
 views: $(VIEW_FILES)
 
@@ -142,7 +154,13 @@ $(VIEWS_DIR)/dse_func_%.sdc: $(VIEWS_DIR)/dse.lef
 
 $(VIEWS_DIR)/dse_shift_%.sdc: $(VIEWS_DIR)/dse.lef
 	@echo "layout: shift constraints view at $*"
-	$(call run_view_session,DSE_SDC=$(VIEW_SHIFT_SDC) VIEW_SESSION=constraints VIEW_MODE=shift VIEW_CORNER=$*,views_shift_$*,$(VIEW_SDC_RUN))
+	$(call run_view_session,DSE_SDC=$(VIEW_SHIFT_SDC) VIEW_SHIFT_GRADES='$(VIEW_SHIFT_GRADES)' VIEW_SESSION=constraints VIEW_MODE=shift VIEW_CORNER=$*,views_shift_$*,$(VIEW_SDC_RUN))
+
+# The stem is PERIOD_func_CORNER
+$(VIEW_GRADE_SDC_FILES): $(VIEWS_DIR)/dse_%.sdc: $(VIEWS_DIR)/dse.lef
+	@echo "layout: functional constraints view of the $(word 1,$(subst _, ,$*)) ps grade at $(word 3,$(subst _, ,$*))"
+	$(call run_view_session,DSE_SDC=$(VIEW_GRADE_SDC_$(word 1,$(subst _, ,$*))) VIEW_GRADE=$(word 1,$(subst _, ,$*)) \
+	    VIEW_SESSION=constraints VIEW_MODE=func VIEW_CORNER=$(word 3,$(subst _, ,$*)),views_$*,$(VIEW_SDC_RUN))
 
 $(VIEWS_DIR)/dse_%.lib: $(VIEWS_DIR)/inputs.sha256
 	@echo "layout: timing view at $*"
@@ -171,8 +189,12 @@ VIEW_CHECK_JOBS ?= 3
 VIEW_SIGNOFF_DIR ?= $(PRODUCT_SIGNOFF_DIR)
 VIEW_LAYOUT_DEF ?= $(FINAL_DIR)/dse.def
 VIEW_CORRELATION_ALLOW ?=
-VIEW_CHECK_SESSIONS ?= gds layout $(foreach corner,$(VIEW_CORNERS),model-$(corner) $(foreach mode,$(VIEW_MODES),netlist-$(corner)-$(mode)))
-VIEW_NAMES := dse.gds dse.lef dse.v dse.spef $(notdir $(VIEW_SDC_FILES)) $(foreach corner,$(VIEW_CORNERS),dse_$(corner).lib)
+VIEW_CHECK_SESSIONS ?= gds layout $(foreach corner,$(VIEW_CORNERS),model-$(corner) \
+    $(foreach mode,$(VIEW_MODES) $(foreach grade,$(VIEW_GRADES),$(grade)_func),netlist-$(corner)-$(mode)))
+VIEW_NAMES := dse.gds dse.lef dse.v dse.spef $(notdir $(VIEW_SDC_FILES) $(VIEW_GRADE_SDC_FILES)) \
+    $(foreach corner,$(VIEW_CORNERS),dse_$(corner).lib)
+# Each other grade's correlation: PERIOD:SIGN-OFF-FOLDER
+VIEW_GRADE_CORRELATIONS = $(foreach grade,$(VIEW_GRADES),$(grade):$(VIEW_GRADE_SIGNOFF_DIR_$(grade)))
 
 .PHONY: check-views test-views-bad liberty-ports
 
@@ -210,10 +232,21 @@ check-views:
 	done; \
 	if [ -n "$$failed" ]; then echo "check_views: failed:$$failed"; exit 1; fi; \
 	echo "check_views: every view read back"
-	@echo "check_views: correlation with sign-off in $(VIEW_SIGNOFF_DIR)"
+	@failed=""; \
+	echo "check_views: correlation with sign-off in $(VIEW_SIGNOFF_DIR)"; \
 	$(PYTHON_EXE) scripts/view_correlation.py --signoff $(VIEW_SIGNOFF_DIR) --checks $(VIEW_CHECK_DIR) \
 	    --layout $(VIEW_LAYOUT_DEF) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
-	    --table $(VIEW_CHECK_DIR)/correlation.tsv $(foreach entry,$(VIEW_CORRELATION_ALLOW),--allow '$(entry)')
+	    --table $(VIEW_CHECK_DIR)/correlation.tsv $(foreach entry,$(VIEW_CORRELATION_ALLOW),--allow '$(entry)') \
+	    || failed="$$failed build-grade"; \
+	for entry in $(VIEW_GRADE_CORRELATIONS); do \
+	    grade=$${entry%%:*}; folder=$${entry#*:}; \
+	    echo "check_views: correlation of the $$grade ps grade with sign-off in $$folder"; \
+	    $(PYTHON_EXE) scripts/view_correlation.py --signoff $$folder --checks $(VIEW_CHECK_DIR) \
+	        --layout $(VIEW_LAYOUT_DEF) --modes func=$${grade}_func shift --corners $(VIEW_CORNERS) \
+	        --table $(VIEW_CHECK_DIR)/correlation_$$grade.tsv || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_views: FAIL correlation:$$failed"; exit 1; fi; \
+	echo "check_views: every correlation with sign-off passed"
 
 # Show that the view check fails on bad views
 test-views-bad:
@@ -226,6 +259,7 @@ VIEW_CORRELATION_BAD_DIR ?= $(FLOW_DIR)/views_correlation_bad
 .PHONY: test-view-correlation-bad
 test-view-correlation-bad:
 	VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEW_CHECK_DIR) SIGNOFF_DIR=$(VIEW_SIGNOFF_DIR) LAYOUT_DEF=$(VIEW_LAYOUT_DEF) \
+	    GRADE_SIGNOFF_DIR=$(foreach grade,$(VIEW_GRADES),$(VIEW_GRADE_SIGNOFF_DIR_$(grade))) \
 	    BAD_DIR=$(VIEW_CORRELATION_BAD_DIR) CHECK_THREADS=$(VIEW_CHECK_THREADS) OPENROAD_RUN="$(OPENROAD_RUN)" \
 	    PYTHON_EXE=$(PYTHON_EXE) tests/views_bad/run_correlation.sh
 

@@ -5,6 +5,9 @@ The view check (flow/check_views.tcl) times the delivered netlist, SPEF and
 each mode's constraints at each corner, and writes every path end's slack to
 CHECKS/netlist-CORNER-MODE/endpoints.tsv. The sign-off command times the
 same layout and writes its path ends to SIGNOFF/timing/MODE/CORNER/sta.tsv.
+A grade other than the one the layout was built to has constraints views of
+its own, whose check sessions are named by the grade (netlist-SS-941_func);
+--modes func=941_func compares those with sign-off's func mode.
 For every mode, corner and side (setup and hold) this compares:
 
 * the worst slack: the views may be no kinder than sign-off by more than the
@@ -100,7 +103,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--signoff", required=True, help="sign-off output folder of the configuration")
     parser.add_argument("--checks", required=True, help="view check folder")
-    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True,
+                        help="sign-off modes; MODE=VIEWS compares sign-off's MODE with the view check's "
+                             "netlist-CORNER-VIEWS session (func=941_func)")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--tolerance", type=float, default=0.5, help="ps")
     parser.add_argument("--count", type=int, default=20, help="worst endpoints compared on each side")
@@ -138,14 +143,19 @@ def main():
     print(f"view_correlation: sign-off in {options.signoff} judged the views' layout, DEF {layout_hash[:16]}")
     used = set()
     tolerance = options.tolerance
-    for mode in options.modes:
+    for entry in options.modes:
+        mode, _, view_mode = entry.partition("=")
+        view_mode = view_mode or mode
+        if not mode or not view_mode.replace("_", "").isalnum():
+            print(f"view_correlation: FAIL mode {entry!r} is not MODE or MODE=VIEWS")
+            return 1
         for corner in options.corners:
-            where = f"{mode} {corner}"
+            where = f"{mode} {corner}" if view_mode == mode else f"{mode} {corner} (views {view_mode})"
             try:
                 signoff_ends, signoff_worst = read_signoff(
                     os.path.join(options.signoff, "timing", mode, corner, "sta.tsv"))
                 view_ends = read_views(
-                    os.path.join(options.checks, f"netlist-{corner}-{mode}", "endpoints.tsv"))
+                    os.path.join(options.checks, f"netlist-{corner}-{view_mode}", "endpoints.tsv"))
             except CheckError as problem:
                 failures.append(f"{where}: {problem}")
                 continue
@@ -188,8 +198,8 @@ def main():
                 if beyond:
                     failures.append(f"{where} {word}: {len(beyond)} of the {len(compared)} worst endpoints differ "
                                     f"by more than {tolerance} ps, most {largest[0]:+.1f} ps at {largest[1]}")
-                rows.append((mode, corner, word, sign, view, difference, largest[0], largest[1], verdict))
-                print(f"view_correlation: figure {mode} {corner} {word} sign-off {sign:+.1f} ps, views {view:+.1f} ps, "
+                rows.append((view_mode, corner, word, sign, view, difference, largest[0], largest[1], verdict))
+                print(f"view_correlation: figure {where} {word} sign-off {sign:+.1f} ps, views {view:+.1f} ps, "
                       f"difference {difference:+.1f} ps; largest among the {options.count} worst endpoints of "
                       f"either {largest[0]:+.1f} ps at {largest[1] or '-'} ({verdict})")
     for key in sorted(set(allowed) - used):

@@ -11,7 +11,11 @@ threads=${CHECK_THREADS:-4}
 macros=${VIEW_MACROS:-fakeram_256x64}
 
 # Check inputs
-for view in dse.gds dse.lef dse.v dse.spef dse_func_SS.sdc dse_shift_SS.sdc dse_SS.lib; do
+grade_views=""
+if [ "${DSE_PRODUCT:-dse}" = dse ]; then
+    grade_views=dse_941_func_SS.sdc
+fi
+for view in dse.gds dse.lef dse.v dse.spef dse_func_SS.sdc dse_shift_SS.sdc dse_SS.lib $grade_views; do
     if [ ! -s "$views/$view" ]; then
         echo "views_bad: missing $views/$view"
         exit 1
@@ -149,6 +153,25 @@ run_case sdc_shift_port_hold "^check_views: FAIL sdc_shift: There are [0-9]+ unc
 # Make cfg_clk a virtual clock in the shift constraints
 folder=$(edit_view sdc_shift_virtual_clock dse_shift_SS.sdc 's/^(create_clock -name cfg_clk -period \S+) \[get_ports \{cfg_clk\}\]/$1/m; s/^set_propagated_clock \[get_clocks \{cfg_clk\}\]\n//m')
 run_case sdc_shift_virtual_clock "^check_views: FAIL sdc_shift: There are [0-9]+ unclocked register" check_session "$folder" netlist-SS-shift
+
+# Deliver the project's own functional constraints as a view
+# They source the sign-off command's SDC procedures from their installed
+# place, set variables and branch, so no other timer reads them. The L's case is the
+# 1.0625 GHz grade's file, which release 2.2 told an integrator to use.
+if [ "${DSE_PRODUCT:-dse}" = dse ]; then
+    project_sdc=constraints/dse_func.sdc view_mode=941_func
+else
+    project_sdc=constraints/dse_1200_func.sdc view_mode=func
+fi
+folder=$(bad_views sdc_project_file "dse_${view_mode}_SS.sdc")
+cp "$project_sdc" "$folder/dse_${view_mode}_SS.sdc"
+run_case sdc_project_file "^check_views: FAIL sdc_${view_mode}_standalone: .* does not read on its own: [0-9]+ findings" \
+    check_session "$folder" "netlist-SS-$view_mode"
+
+# Source the sign-off command's SDC procedures from a good view
+folder=$(edit_view sdc_source_line "dse_${view_mode}_SS.sdc" 's/^(create_clock )/source \/opt\/signoff\/sdc.tcl\n$1/m')
+run_case sdc_source_line "^check_views: FAIL sdc_${view_mode}_standalone: .* first line [0-9]+ runs source, which is no SDC command" \
+    check_session "$folder" "netlist-SS-$view_mode"
 
 # Give the verdict
 if [ "$failures" -ne 0 ]; then

@@ -7,7 +7,11 @@
 # release 2.1, whose one constraints file referenced the port delays to one
 # register for every corner; and a SPEF with every capacitance scaled by 1.3.
 # The others feed the correlation a missing sign-off report, another layout
-# and a cut endpoint list, on the good view check's results.
+# and a cut endpoint list, on the good view check's results. On the L two
+# more cases test the 1.0625 GHz grade's correlation: the 1.2 GHz grade's
+# SS file delivered in place of the 1.0625 GHz grade's, timed and compared
+# with that grade's sign-off run, and the good 1.0625 GHz views compared
+# with the 1.2 GHz grade's sign-off run.
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -16,13 +20,17 @@ checks=${CHECK_DIR:-build/dse/views_check}
 signoff=${SIGNOFF_DIR:-build/signoff/dse_1200}
 layout=${LAYOUT_DEF:-build/dse/final/dse.def}
 work=${BAD_DIR:-build/dse/views_correlation_bad}
+# The sign-off run of the L's 1.0625 GHz grade; empty for the derivative
+grade_signoff=${GRADE_SIGNOFF_DIR:-}
 openroad_run=${OPENROAD_RUN:-openroad -no_init -exit}
 python=${PYTHON_EXE:-python3}
 threads=${CHECK_THREADS:-4}
 
 # Check inputs
 for file in "$views/dse.v" "$views/dse.spef" "$views/dse_func_SS.sdc" "$views/dse_func_FF.sdc" \
-    "$checks/netlist-SS-func/endpoints.tsv" "$signoff/report.json" "$signoff/timing/func/FF/sta.tsv" "$layout"; do
+    "$checks/netlist-SS-func/endpoints.tsv" "$signoff/report.json" "$signoff/timing/func/FF/sta.tsv" "$layout" \
+    ${grade_signoff:+"$views/dse_941_func_SS.sdc" "$checks/netlist-SS-941_func/endpoints.tsv" \
+        "$grade_signoff/report.json" "$grade_signoff/timing/func/SS/sta.tsv"}; do
     if [ ! -s "$file" ]; then
         echo "correlation_bad: missing $file"
         exit 1
@@ -66,16 +74,18 @@ link_views() {
 }
 
 # Time a views folder in one session and correlate that corner
+# The view mode is func, or a grade's PERIOD_func, which is compared with
+# sign-off's func mode in the sign-off folder given.
 time_and_correlate() {
-    local folder=$1 corner=$2
-    VIEWS_DIR=$folder CHECK_DIR=$folder/check CHECK_SESSION=netlist-$corner-func CHECK_THREADS=$threads \
+    local folder=$1 corner=$2 view_mode=${3:-func} against=${4:-$signoff}
+    VIEWS_DIR=$folder CHECK_DIR=$folder/check CHECK_SESSION=netlist-$corner-$view_mode CHECK_THREADS=$threads \
         $openroad_run flow/check_views.tcl > "$folder/session.log" 2>&1 || {
         echo "correlation_bad: the view check session failed, see $folder/session.log"
         return 2
     }
     grep -E "^check_views: figure timing_" "$folder/session.log"
-    "$python" scripts/view_correlation.py --signoff "$signoff" --checks "$folder/check" --layout "$layout" \
-        --modes func --corners "$corner"
+    "$python" scripts/view_correlation.py --signoff "$against" --checks "$folder/check" --layout "$layout" \
+        --modes "func=$view_mode" --corners "$corner"
 }
 
 # One reference register for every corner, as release 2.1 delivered
@@ -137,6 +147,23 @@ head -c $((size / 2 + 7)) "$checks/netlist-SS-func/endpoints.tsv" > "$work/endpo
 run_case endpoints_cut "^view_correlation: FAIL .*(the last line is cut|unparsed)" \
     "$python" scripts/view_correlation.py --signoff "$signoff" --checks "$work/endpoints_cut" --layout "$layout" \
     --modes func --corners SS
+
+# The L's 1.0625 GHz grade
+# Its constraints views, dse_941_func_CORNER.sdc, are compared with the
+# sign-off run of that grade, GRADE_SIGNOFF_DIR.
+if [ -n "$grade_signoff" ]; then
+    # The 1.2 GHz grade's file delivered as the 1.0625 GHz grade's
+    folder=$(link_views grade_833_as_941)
+    rm "$folder/dse_941_func_SS.sdc"
+    cp "$views/dse_func_SS.sdc" "$folder/dse_941_func_SS.sdc"
+    run_case grade_833_as_941 "^view_correlation: FAIL func SS \(views 941_func\) worst setup" \
+        time_and_correlate "$folder" SS 941_func "$grade_signoff"
+
+    # The 1.0625 GHz grade's views against the 1.2 GHz grade's sign-off run
+    run_case grade_941_against_1200 "^view_correlation: FAIL func SS \(views 941_func\) worst setup" \
+        "$python" scripts/view_correlation.py --signoff "$signoff" --checks "$checks" --layout "$layout" \
+        --modes func=941_func --corners SS
+fi
 
 # Give the verdict
 if [ "$failures" -ne 0 ]; then
