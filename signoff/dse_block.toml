@@ -39,3 +39,21 @@ name = "irq_old_set_term"
 patch = "tests/faults/irq_old_set_term.patch"
 command = "tests/faults/bench_test.sh log_full"
 says = "found the log full, expected UNCORRECTABLE set"
+
+# Mutants that survive the locked bench in the draws with seeds 2 and 3
+# A stage valid of a decode lane stuck at 1, or reset to 1, reaches no port
+# of the block in the locked bench's runs: the outcome table and the line
+# buffer take a lane's beat only when the tag pipeline says so. The decode
+# lane's own bench checks the lane's out_valid in every cycle, and fails on
+# each mutant planted in the lane module.
+[[fault]]
+name = "mutant_stage2_valid_stuck_1"
+patch = "tests/faults/mutant_stage2_valid_stuck_1.patch"
+command = "tests/run_decode_lane.sh"
+says = "FAIL decoded codeword with none expected"
+
+[[fault]]
+name = "mutant_stage3_valid_reset_1"
+patch = "tests/faults/mutant_stage3_valid_reset_1.patch"
+command = "tests/run_decode_lane.sh"
+says = "FAIL decoded codeword with none expected"
