@@ -367,3 +367,57 @@ timing on the same layouts (runs/release_2.2.rst).
      - the correlation of ``make check-views`` with the sign-off run, and
        ``make test-view-correlation-bad`` (the SS file read at FF, a SPEF
        with its capacitances scaled by 1.3)
+   * - 22
+     - The L is signed off at 1.0625 GHz as well, but its constraints views
+       held the 1.2 GHz grade only. The notes sent a chip at 1.0625 GHz to
+       constraints/dse_func.sdc, which sources the sign-off command's SDC
+       procedures from their installed place and chooses the reference
+       registers through them when read, so a timer without those
+       procedures cannot read it, and no check compared that use with the
+       sign-off run at 941 ps.
+     - serious
+     - Functional constraints views of the 1.0625 GHz grade, one file a
+       corner (dse_941_func_SS.sdc, _TT, _FF), written from the final
+       layout as the 1.2 GHz grade's are, with the reference registers that
+       sign-off chooses at each corner; the view check holds every delivered
+       constraints file to plain SDC; the notes name the file for each
+       grade, mode and corner and send a chip that reads the block as a
+       model to the Liberty views.
+     - the plain-SDC part of ``make check-views`` and ``make
+       test-views-bad`` (the project's constraints file as a view, a
+       ``source`` line); the correlation with the sign-off run of
+       signoff/dse.toml in ``make check-views`` and ``make
+       test-view-correlation-bad`` (the 833 ps file against the 941 ps run,
+       the 941 ps files against the 833 ps run)
+
+Review of the mutant survivors
+------------------------------
+
+Release 2.3 drew the mutants again on the current RTL with the sign-off
+default and with seeds 2 and 3 (runs/release_2.3.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - Three mutants survive the locked bench: a decode lane's stage2_valid
+       stuck at 1 (lane 2 under seed 2, lane 1 under seed 3) and lane 1's
+       stage3_valid reset to 1 (seed 3). A stage valid feeds the next valid
+       and a clock-gate enable, and the outcome table and line buffer take a
+       lane's beat only when the tag pipeline says so, so the block's ports
+       do not show them in the bench's runs. Up to release 2.2 the two
+       survivors of release 1.1 were reasoned about, not tested.
+     - minor
+     - No change to the design or the draw. The decode lane's own bench,
+       tests/decode_lane_tb.sv, checks the lane's out_valid in every cycle
+       and fails on each mutant planted in the lane module; each is a
+       planted fault of the sign-off configurations, so every sign-off run
+       shows the bench failing on it.
+     - the faults check of every sign-off run (mutant_stage2_valid_stuck_1,
+       mutant_stage3_valid_reset_1)

@@ -324,14 +324,18 @@ Hand-off views
 ``make views`` writes the views from the final database into
 ``build/dse/views``, with the 1.2 GHz grade's constraints
 (constraints/dse_1200_func.sdc, which reads constraints/dse_func.sdc, and
-constraints/dse_shift.sdc). ``make check-views`` reads each one back with the
-open tools and fails on a missing or empty view or on any of the faults below,
-and ``make test-views-bad`` shows it failing on ten bad views (a pin dropped
-from the LEF, its supply pins moved to M8, its obstructions left out, the
-notch closed on M7, the slow Liberty cut in half, the setup arcs of rr_valid
-removed, the GDS and the SPEF cut in half, and the shift constraints with
-scan_en held on its port or with cfg_clk made a virtual clock). It then
-compares the views' timing with the sign-off run of the same layout (Which
+constraints/dse_shift.sdc); on the L it writes the functional constraints of
+the 1.0625 GHz grade as well, from constraints/dse_func.sdc read alone.
+``make check-views`` reads each one back with the open tools and fails on a
+missing or empty view or on any of the faults below, and ``make
+test-views-bad`` shows it failing on twelve bad views (a pin dropped from
+the LEF, its supply pins moved to M8, its obstructions left out, the notch
+closed on M7, the slow Liberty cut in half, the setup arcs of rr_valid
+removed, the GDS and the SPEF cut in half, the shift constraints with
+scan_en held on its port or with cfg_clk made a virtual clock, the project's
+own functional constraints delivered as a view, and a good view with a line
+that sources the sign-off command's SDC procedures). It then compares the
+views' timing with the sign-off run of the same layout at each grade (Which
 constraints file at which corner, below).
 
 ``dse.gds``
@@ -380,18 +384,25 @@ constraints file at which corner, below).
     parasitics cause none of the differences that release 2.1's views showed
     (runs/release_2.2.rst).
 
-``dse_func_SS.sdc``, ``dse_func_TT.sdc``, ``dse_func_FF.sdc``, ``dse_shift_SS.sdc``, ``dse_shift_TT.sdc``, ``dse_shift_FF.sdc``
+``dse_func_SS.sdc``, ``dse_func_TT.sdc``, ``dse_func_FF.sdc``, ``dse_941_func_SS.sdc``, ``dse_941_func_TT.sdc``, ``dse_941_func_FF.sdc``, ``dse_shift_SS.sdc``, ``dse_shift_TT.sdc``, ``dse_shift_FF.sdc``
     Each mode's constraints at each corner, as read after the parasitics
-    and written out in full: one file a mode and corner, so read each only
-    with that corner's libraries (Which constraints file at which corner).
-    The functional files are the 1.2 GHz grade's, with clk at 833 ps,
-    cfg_clk at 1666 ps and that grade's budgets. For a 1.0625 GHz part, time
-    the block with 941 ps, 1882 ps and the budgets of that grade (Port
-    timing). The port delays name a register clock pin of this netlist as
-    their reference, so they serve only with it. The check reads every file
-    with the netlist and the SPEF at its corner, and fails on a message, an
-    unconstrained endpoint or an unclocked register, and then on any
-    difference from sign-off beyond 0.5 ps.
+    and written out in full: one file a grade, mode and corner, so read
+    each only with that corner's libraries (Which constraints file at which
+    corner). The ``dse_func`` files are the 1.2 GHz grade's, with clk at
+    833 ps, cfg_clk at 1666 ps and that grade's budgets; the L's
+    ``dse_941_func`` files are the 1.0625 GHz grade's, with 941 ps, 1882 ps
+    and that grade's budgets (Port timing). The shift files serve both
+    grades, since shift runs both clocks at 10 ns whatever the grade. The
+    port delays name a register clock pin of this netlist as their
+    reference, so the files serve only with the netlist and ``dse.spef``; a
+    chip that reads the block as a model takes its port timing from the
+    Liberty views. Every file is plain SDC: SDC commands only, with no
+    variable, no ``source`` line, no procedure of the sign-off command or
+    of the project and no path of this machine, so any timer that reads
+    SDC reads it. The check fails on a file that is not, then reads every
+    file with the netlist and the SPEF at its corner, and fails on a
+    message, an unconstrained endpoint or an unclocked register, and then
+    on any difference from sign-off beyond 0.5 ps.
 
     The shift files differ from the block's shift constraints in two points,
     each with a comment in the file. The constraints hold scan_en at 1 on its
@@ -444,16 +455,31 @@ by the block's sign-off timing. The register differs by corner, since the
 tree's branches do not scale alike, so each corner has a file of its own,
 which names the register chosen there:
 
-=============== ==================== ====================================================
-Mode and corner File                 Use with
-=============== ==================== ====================================================
-func, SS        ``dse_func_SS.sdc``  ``dse_SS.lib``, or the netlist with the SS libraries
-func, TT        ``dse_func_TT.sdc``  ``dse_TT.lib``, or the netlist with the TT libraries
-func, FF        ``dse_func_FF.sdc``  ``dse_FF.lib``, or the netlist with the FF libraries
-shift, SS       ``dse_shift_SS.sdc`` the netlist with the SS libraries
-shift, TT       ``dse_shift_TT.sdc`` the netlist with the TT libraries
-shift, FF       ``dse_shift_FF.sdc`` the netlist with the FF libraries
-=============== ==================== ====================================================
+============ =============== ======================== =================================
+Grade        Mode and corner File                     Use with
+============ =============== ======================== =================================
+1.2 GHz      func, SS        ``dse_func_SS.sdc``      ``dse.v``, ``dse.spef``, SS libraries
+1.2 GHz      func, TT        ``dse_func_TT.sdc``      ``dse.v``, ``dse.spef``, TT libraries
+1.2 GHz      func, FF        ``dse_func_FF.sdc``      ``dse.v``, ``dse.spef``, FF libraries
+1.0625 GHz   func, SS        ``dse_941_func_SS.sdc``  ``dse.v``, ``dse.spef``, SS libraries
+1.0625 GHz   func, TT        ``dse_941_func_TT.sdc``  ``dse.v``, ``dse.spef``, TT libraries
+1.0625 GHz   func, FF        ``dse_941_func_FF.sdc``  ``dse.v``, ``dse.spef``, FF libraries
+both         shift, SS       ``dse_shift_SS.sdc``     ``dse.v``, ``dse.spef``, SS libraries
+both         shift, TT       ``dse_shift_TT.sdc``     ``dse.v``, ``dse.spef``, TT libraries
+both         shift, FF       ``dse_shift_FF.sdc``     ``dse.v``, ``dse.spef``, FF libraries
+============ =============== ======================== =================================
+
+The 1.0625 GHz files are the L's only: the derivative is signed off at
+1.2 GHz alone. The constraints files go with the netlist and its
+parasitics, since their port delays reference register clock pins inside
+the block, which a Liberty view does not hold. A chip that reads the block
+as a model uses the Liberty view of the corner, ``dse_SS.lib``,
+``dse_TT.lib`` or ``dse_FF.lib``, whose setup, hold and clock-to-output
+arcs carry the port timing; its own constraints then set the chip's clocks
+at the grade's period. The project's constraints/dse_func.sdc and
+constraints/dse_1200_func.sdc are not hand-off files: they read the sign-off
+command's SDC procedures from their installed place and choose the
+reference registers through them when they are read.
 
 Load one corner's libraries, ``dse.spef`` and that corner's file in a
 session, read the SPEF again after the file (a load that an SDC sets after
@@ -504,6 +530,31 @@ With release 2.2's files every worst slack, and each of the 20 worst
 endpoints of either timing, lies within 0.05 ps of sign-off's. The L's hold
 at FF reads +1.2 ps in its views, as at sign-off.
 
+Release 2.3 adds the L's files of the 1.0625 GHz grade. ``make
+check-views`` compares them, and the shift files, with the sign-off run of
+signoff/dse.toml on the same layout, in the same way and with the same
+tolerances as the 1.2 GHz grade's files against signoff/dse_1200.toml.
+Worst slack in ps, views against sign-off at 941 ps (``make check-views``
+in the working build of release 2.3, whose final DEF is the one above):
+
+The L at 1.0625 GHz (signoff/dse.toml):
+
+============ =============== ========= ============== =========
+Mode, corner Setup, sign-off 2.3 views Hold, sign-off 2.3 views
+============ =============== ========= ============== =========
+func SS      +80.6           +80.6     +9.8           +9.8
+func TT      +189.2          +189.2    +7.5           +7.5
+func FF      +245.4          +245.4    +1.2           +1.2
+shift SS     +6,454.6        +6,454.6  +9.8           +9.8
+shift TT     +6,593.5        +6,593.5  +7.5           +7.5
+shift FF     +6,668.9        +6,668.9  +1.2           +1.2
+============ =============== ========= ============== =========
+
+Every worst slack, and each of the 20 worst endpoints of either timing,
+lies within 0.05 ps of sign-off's at 941 ps as well. The 941 ps files name
+the same reference registers as the 833 ps files of their corner, since
+the register nearest the mean clock arrival does not depend on the period.
+
 ``make check-views`` fails if a view's worst setup or hold slack lies more
 than 0.5 ps above sign-off's at any mode and corner, or more than 0.5 ps
 below it unless an engine difference is named, or if any of the 20 worst
@@ -513,7 +564,9 @@ figure, and if the sign-off run judged another final DEF. ``make
 test-view-correlation-bad`` shows it failing on the SS file read at FF (the
 form of release 2.1), a SPEF with every capacitance scaled by 1.3, a
 sign-off folder without its timing reports, another layout and a cut
-endpoint list.
+endpoint list, and on the L on the 833 ps SS file delivered as the 941 ps
+one and timed against the sign-off run at 941 ps, and on the 941 ps files
+read against the sign-off run at 833 ps.
 
 Timing views against the block
 ------------------------------

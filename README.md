@@ -21,11 +21,12 @@ own built to the 1.2 GHz grade's constraints:
   abuts the engine's right edge, signed off at 1.2 GHz
   (signoff/dse_rect.toml).
 
-Release 2.2 is the current release. It re-issues the hand-off constraints
-of both products, one file a mode and corner, so that they time the ports as
-sign-off does at every corner; both layouts are release 2.1's, with the same
-final DEFs. Its L is release 2.0's layout, rebuilt from the same tree with
-the same final DEF.
+Release 2.3 is the current release. It adds the L's hand-off constraints
+of the 1.0625 GHz grade, one plain SDC file a corner, correlated with the
+sign-off run at 941 ps, and settles the mutant survivors of the draws with
+seeds 2 and 3 with the decode lane's own bench. Both layouts are release
+2.1's, with the same final DEFs; the L is release 2.0's layout, rebuilt from
+the same tree with the same final DEF.
 
 ![Routed dse, the L, signal wires on M2 to M7](runs/layout/dse.png)
 
@@ -77,6 +78,101 @@ working builds of the same final DEFs (runs/release_2.1.rst).
 
 Energy a line is the power times two cycles, since the block takes a line
 every two cycles on the workload.
+
+## Release 2.3
+
+Release 2.3 changes no input of either layout. Its release runs (`make
+signoff` in clean checkouts of the release commit, then `signoff run
+--release` for each configuration) go into runs/release_2.3.rst (Release
+runs) when made; until then the figures below are from the working build
+that each names, and release 2.2's runs below are the last release runs.
+
+* **Constraints of the 1.0625 GHz grade.** The L's views now hold
+  `dse_941_func_SS.sdc`, `dse_941_func_TT.sdc` and `dse_941_func_FF.sdc`
+  beside the 1.2 GHz grade's `dse_func_*.sdc`, written from the final
+  layout as those are: by openroad, one corner a session with that corner's
+  libraries alone, the final DEF and the SPEF, from constraints/dse_func.sdc
+  read alone (clk 941 ps, cfg_clk 1882 ps; read return 330 ps, write data
+  375 ps, command, snoop and rst_n 425 ps, configuration 940 ps, scan 30%
+  of the period). Each names the reference registers that sign-off chooses
+  at its corner, the same registers as the 1.2 GHz grade's file of that
+  corner. The shift files `dse_shift_*.sdc` serve both grades, and say so.
+  Up to release 2.2 the notes sent a chip at 1.0625 GHz to
+  constraints/dse_func.sdc, which sources the sign-off command's SDC
+  procedures from their installed place; they no longer do.
+* **Plain SDC.** `make check-views` now holds every delivered constraints
+  file to SDC commands only, with no variable, `source` line, procedure
+  of the sign-off command or of the project, or path of this machine, and
+  fails on a file that has one. `make test-views-bad` shows it failing on
+  the project's own functional constraints delivered as a view and on a
+  good view with a line that sources those procedures.
+* **Correlation at both grades.** `make check-views` on the L compares the
+  941 ps files with the sign-off run of signoff/dse.toml, with the same
+  tolerances as the comparison of the 833 ps files with the run of
+  signoff/dse_1200.toml, which stays; `make signoff` runs both. Worst
+  slack in ps, views against sign-off:
+
+  | Mode, corner | Setup, sign-off | 2.3 views | Hold, sign-off | 2.3 views |
+  |---|---|---|---|---|
+  | func SS | +80.6 | +80.6 | +9.8 | +9.8 |
+  | func TT | +189.2 | +189.2 | +7.5 | +7.5 |
+  | func FF | +245.4 | +245.4 | +1.2 | +1.2 |
+  | shift SS | +6,454.6 | +6,454.6 | +9.8 | +9.8 |
+  | shift TT | +6,593.5 | +6,593.5 | +7.5 | +7.5 |
+  | shift FF | +6,668.9 | +6,668.9 | +1.2 | +1.2 |
+
+  These are from `make PRODUCT=dse check-views` in the working build of
+  commit 0423b36, whose final DEF is the one below, beside `signoff run
+  signoff/dse.toml` on that layout (runs/view_correlation_2.3.txt). Every
+  worst slack and each of the 20 worst endpoints of either timing lies
+  within 0.05 ps of sign-off's. The comparison at 833 ps in the same run
+  gave release 2.2's table again.
+
+  `make test-view-correlation-bad` shows it failing on the 833 ps SS file
+  delivered as the 941 ps one and on the 941 ps files read against the
+  833 ps run.
+* **Mutant survivors.** The mutants were drawn again on the current RTL
+  with the locked bench (`signoff run signoff/dse_1200.toml --only
+  design,bench,mutants`, with the sign-off default and with `--seed 2` and
+  `--seed 3`):
+
+  | Draw | All modules | Control logic | Survivors |
+  |---|---|---|---|
+  | sign-off default | 30 of 30 | 20 of 20 | none |
+  | seed 2 | 30 of 30 | 19 of 20 | decode lane 2's stage2_valid stuck at 1 |
+  | seed 3 | 30 of 30 | 18 of 20 | decode lane 1's stage2_valid stuck at 1; lane 1's stage3_valid reset to 1 |
+
+  Each draw passed the bars (26 of 30, 14 of 20); the seed 2 draw had one
+  mutant replaced as proved equivalent, and the default and seed 3 draws
+  three set aside by the command's rules (runs/release_2.3.rst).
+
+  The three survivors are two mutations of the decode lane module: a
+  stage valid stuck at 1 (stage2_valid of lane 2 under seed 2 and of
+  lane 1 under seed 3) and stage3_valid reset to 1 (lane 1, seed 3). The
+  block's ports do not show them in the bench's runs, since the outcome
+  table and the line buffer take a lane's beat only when the tag pipeline
+  says so. The decode lane's own bench, tests/decode_lane_tb.sv, checks
+  the lane's out_valid in every cycle and fails on both ("FAIL decoded
+  codeword with none expected"). Each is now a planted fault of every
+  sign-off configuration (signoff/dse_block.toml, patches in
+  tests/faults/), so the faults check of every sign-off run shows the
+  bench passing on the RTL and failing on the mutant. No proof of
+  equivalence at the block's ports was run, so whether the stage valids
+  are redundant there is not known; the design and the draw are
+  unchanged.
+* **Unchanged.** Both final DEFs keep their SHA-256 (the L
+  43e6358460290bd9f7271a4d2779d166c0108ce9c03daa3d321dab2b6fb1091e, the
+  derivative e2657fa0bf8fdb017586ddc463f7aca8a96dac63e50375801540faf4118e304f),
+  and no layout was rebuilt other than from the same tree. The RTL, the
+  bench and constraints/ did not change (`git diff 55d4b7b HEAD -- rtl tb
+  constraints` is empty). The 1.2 GHz grade's constraints views differ
+  from release 2.2's only in their comment lines.
+
+runs/release_2.3.rst is the record: the runs, the correlation tables, the
+mutant draws with each survivor's test, the hashes and what was not run.
+doc/integration.rst (Which constraints file at which corner) names the
+file for each grade, mode and corner, and doc/design_review.rst has the
+findings as rows 22 and 23.
 
 ## Release 2.2
 
@@ -296,7 +392,11 @@ Closed:
   both grades in func and shift, views, integration notes
   (doc/integration.rst, The 1.2 GHz grade).
 * The hand-off constraints by mode and corner, correlated with sign-off on
-  both products (runs/release_2.2.rst).
+  both products (runs/release_2.2.rst), and on the L at both grades, in
+  plain SDC (runs/release_2.3.rst).
+* The mutant draws with the sign-off default and seeds 2 and 3 on the
+  current RTL: every survivor is killed by the decode lane's own bench,
+  shown by the faults check of every sign-off run (runs/release_2.3.rst).
 * The rectangular derivative: floorplan and trial placement
   (runs/rect_floorplan.rst), layout, sign-off at 1.2 GHz in func and shift,
   views, the abstract against the L's, integration notes
@@ -345,14 +445,16 @@ Open and known weaknesses:
   the layout tool that writes them adds a delay for two inputs of one cell on
   one net, which the sign-off timer does not (doc/integration.rst, Timing
   views against the block). `make liberty-ports` ran again at release 2.2
-  on both products and gave the same figures.
-* Mutant draws with seeds 2 and 3, beside the sign-off default, left two
-  survivors on release 1.1 (a stage valid of decode lane 1 or 2 stuck at 1),
-  reasoned from the RTL not to be observable, not proved; they were not
-  drawn again at this release.
+  on both products and gave the same figures; it was not run at release
+  2.3, whose timing views come from the same final DEFs.
+* The three mutant survivors of the seed 2 and 3 draws (a decode lane's
+  stage valid stuck at 1 or reset to 1) are killed at the lane's ports by
+  its own bench, not at the block's: the locked bench does not reach them,
+  and no proof shows whether the block's ports can. Draws under other
+  seeds were not run.
 * Two lanes were estimated, not built (runs/synthesis_lanes.rst).
 * The make targets of release 1.2's metal change (`make start-1.1`, `eco-*`)
-  were not run at releases 2.0, 2.1 and 2.2; rebuild release 1.2 from its
+  were not run at releases 2.0, 2.1, 2.2 and 2.3; rebuild release 1.2 from its
   commit. Their view comparison no longer takes the constraints views,
   which have no namesake across releases 1.1 and 2.2.
 
@@ -399,14 +501,14 @@ The other targets:
 | `make view-diff`, `make test-view-diff-bad` | the abstract against release 1.2's (`VIEWS_BEFORE`): outline and pins must be equal; the comparison on bad abstracts |
 | `make PRODUCT=dse_rect view-diff-rect`, `test-view-diff-rect-bad` | the derivative's abstract against the L's (`VIEWS_L`): pin set, direction, use, layer class against the edge, order along every edge and supply pins must hold; the comparison on bad abstracts |
 | `make start-1.1`, `make eco-*` | release 1.2's metal change on release 1.1's layout (kept from release 1.2, not run at releases 2.0, 2.1 and 2.2; rebuild release 1.2 from commit c319f29) |
-| `make check-views` | reads every view back and compares the views' timing with the sign-off run of the same layout (`VIEW_SIGNOFF_DIR`, the product's first configuration by default); `make test-views-bad` shows it failing on bad views, `make test-view-correlation-bad` its correlation on bad inputs |
+| `make check-views` | reads every view back, holds every constraints view to plain SDC, and compares the views' timing with the sign-off run of the same layout (`VIEW_SIGNOFF_DIR`, the product's first configuration by default), and on the L the 1.0625 GHz grade's files with the run of signoff/dse.toml (`VIEW_GRADE_SIGNOFF_DIR_941`); `make test-views-bad` shows it failing on bad views, `make test-view-correlation-bad` its correlation on bad inputs |
 | `make liberty-ports` | the timing views against the block's own port timing |
 | `make hold-groups`, `make hold-correlation` | hold buffers by endpoint group; flow against sign-off hold slack |
 | `make power-breakdown` | power and area of the final layout by cell group (`POWER_SIGNOFF_DIR`); `make test-power-bad` shows it failing on altered power files |
 | `make scan-shift` | shift simulation through every scan chain |
 | `make xcheck` | four-state check of the control outputs after reset |
 | `make checks-bad` | the project's checks on bad inputs, each of which must fail |
-| `make signoff` | release 2.2 from a clean checkout, for each product in `PRODUCTS` (both by default): synthesis, layout, GDS, views and picture, then the sign-off command with each of the product's configurations (the L: signoff/dse_1200.toml and signoff/dse.toml; the derivative: signoff/dse_rect.toml), each into build/signoff/NAME, and the project's checks on its final layout, the final netlist's equivalence proof and the views' correlation with sign-off among them (outside CI); `SIGNOFF_FLAGS=--release` or `--record` is passed on, one at a time |
+| `make signoff` | release 2.3 from a clean checkout, for each product in `PRODUCTS` (both by default): synthesis, layout, GDS, views and picture, then the sign-off command with each of the product's configurations (the L: signoff/dse_1200.toml and signoff/dse.toml; the derivative: signoff/dse_rect.toml), each into build/signoff/NAME, and the project's checks on its final layout, the final netlist's equivalence proof and the views' correlation with sign-off, at both grades on the L, among them (outside CI); `SIGNOFF_FLAGS=--release` or `--record` is passed on, one at a time |
 
 ### Hand-off views
 
@@ -424,15 +526,27 @@ working build of commit 99171ee:
 | Timing at SS, TT and FF, one corner a session, no input drivers | `dse_SS.lib`, `dse_TT.lib`, `dse_FF.lib` | 4,224,929, 4,229,583, 4,183,731 | new, at 833 ps |
 | Netlist with the scan ports and spares, without fill and taps | `dse.v` | 8,355,388 | a new netlist |
 | Parasitics of the routed layout | `dse.spef` | 118,519,196 | new |
-| Constraints of the func (833 ps) and shift modes, one file a mode and corner (release 2.2) | `dse_func_SS.sdc`, `_TT`, `_FF`; `dse_shift_SS.sdc`, `_TT`, `_FF` | 711,849, 714,803, 676,845; 2,001,673, 2,004,627, 1,966,669 | new; one file a mode up to release 2.1 |
+| Constraints of the func (833 ps) and shift modes, one file a mode and corner (release 2.2) | `dse_func_SS.sdc`, `_TT`, `_FF`; `dse_shift_SS.sdc`, `_TT`, `_FF` | 712,049, 715,003, 677,045; 2,002,022, 2,004,976, 1,967,018 | new; one file a mode up to release 2.1 |
+| Constraints of the func mode at 941 ps, one file a corner (release 2.3) | `dse_941_func_SS.sdc`, `_TT`, `_FF` | 712,049, 715,003, 677,045 | new |
 
-The timing views hold arcs, not periods, and serve both parts. The
-functional constraints views are written at 833 ps, one for each corner;
-read each only with its corner's libraries. A chip that runs the block at
-1.0625 GHz times its netlist and SPEF with constraints/dse_func.sdc
-instead. The constraints sizes are from the working build of release 2.2;
-the other views are release 2.1's files, unchanged. How each is made, what it was checked against and what it
-leaves out is in doc/integration.rst (Hand-off views).
+The timing views hold arcs, not periods, and serve both grades; a chip
+that reads the block as a model takes its port timing from them. The
+constraints views go with the netlist and its parasitics, since their port
+delays name register clock pins inside the block: one file a grade, mode
+and corner, each read only with its corner's libraries. The L's files:
+
+| Grade | Mode | SS | TT | FF |
+|---|---|---|---|---|
+| 1.2 GHz (833 ps) | func | `dse_func_SS.sdc` | `dse_func_TT.sdc` | `dse_func_FF.sdc` |
+| 1.0625 GHz (941 ps) | func | `dse_941_func_SS.sdc` | `dse_941_func_TT.sdc` | `dse_941_func_FF.sdc` |
+| both | shift | `dse_shift_SS.sdc` | `dse_shift_TT.sdc` | `dse_shift_FF.sdc` |
+
+Each is plain SDC, with no `source` line, variable or procedure: the
+project's constraints/*.sdc are not hand-off files, since they read the
+sign-off command's SDC procedures. The constraints sizes are from the
+working build of release 2.3; the other views are release 2.1's files, unchanged apart
+from the SPEF's date line. How each is made, what it was checked against
+and what it leaves out is in doc/integration.rst (Hand-off views).
 
 `make PRODUCT=dse_rect views` writes the derivative's views, the same set,
 into `build/dse_rect/views`, with the 1.2 GHz grade's constraints.
