@@ -21,8 +21,48 @@ test-view-correlation-bad``.
 Release runs
 ------------
 
-Not yet made: ``make signoff`` in clean checkouts of the release commit,
-then ``--release`` for each configuration.
+Release 2.3 is commit 1840994. ``make signoff`` ran in two clean checkouts
+of that commit with an empty build/ and HOME, side by side: ``make signoff
+PRODUCTS=dse`` (64 minutes) and ``make signoff PRODUCTS=dse_rect`` (40
+minutes). Both ended with status 0: ``SIGNOFF PASS dse_1200: 30 passed``,
+``SIGNOFF PASS dse: 30 passed`` and ``SIGNOFF PASS dse_rect: 30 passed``
+(each with frozen, antenna, rebuilt and levels not applicable; the faults
+check passed 4 of 4 in each, the two mutant faults among them). On each
+product scan shift passed 32 of 32, the four-state check 12 of 12, the
+floorplan check of the final layout passed, every view was read back and
+held to plain SDC, and the final netlist's equivalence proof passed on
+2,551 of 2,551 compare points. The L's check ran both correlations, each
+``view_correlation: PASS 12 figures within 0.5 ps of sign-off``: the
+833 ps and shift files against build/signoff/dse_1200 and the 941 ps and
+shift files against build/signoff/dse. The derivative's passed 12
+figures against build/signoff/dse_rect.
+
+The release runs followed in the same checkouts, at most two at once:
+``signoff run signoff/dse_rect.toml --release`` (19 minutes), beside the
+end of the L's ``make signoff`` and then beside ``signoff run
+signoff/dse_1200.toml --release --out build/signoff/release_dse_1200``
+(20 minutes), then ``signoff run signoff/dse.toml --release --out
+build/signoff/release_dse`` (17 minutes). They ended::
+
+    SIGNOFF PASS dse_rect: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with nothing pending and the record compared, 20 of 20 items each;
+runs/signoff_2.3.txt has their check lines. The sign-off RTL check left
+128 of 43,072 compare points to random cycles in the L's runs and 131 in
+the derivative's, as at release 2.2. The correlation, run again on each
+release run's sign-off folder with the same view check results
+(``scripts/view_correlation.py``, the L at both grades), passed 12
+figures on each.
+
+In the working build the derivative's ``make PRODUCT=dse_rect
+check-views`` passed (its six constraints files plain SDC, the correlation
+12 figures), and ``make PRODUCT=dse_rect test-views-bad`` failed on every
+one of its 13 cases as expected, its two new cases among them
+(constraints/dse_1200_func.sdc delivered as ``dse_func_SS.sdc``: "8
+findings, first line 7 sets a variable: set core_period 833"; a sourced
+line: "runs source").
 
 Constraints of the 1.0625 GHz grade
 -----------------------------------
@@ -181,9 +221,11 @@ not known. The RTL stays as it is.
 Final DEFs
 ----------
 
-The working build's final DEFs (SHA-256): the L
-43e6358460290bd9f7271a4d2779d166c0108ce9c03daa3d321dab2b6fb1091e, as in
-release 2.2.
+SHA-256 of the final DEFs that the release checkouts built, equal to
+release 2.2's and to the working build's:
+
+* the L: 43e6358460290bd9f7271a4d2779d166c0108ce9c03daa3d321dab2b6fb1091e
+* the derivative: e2657fa0bf8fdb017586ddc463f7aca8a96dac63e50375801540faf4118e304f
 
 Not run
 -------

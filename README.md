@@ -81,11 +81,24 @@ every two cycles on the workload.
 
 ## Release 2.3
 
-Release 2.3 changes no input of either layout. Its release runs (`make
-signoff` in clean checkouts of the release commit, then `signoff run
---release` for each configuration) go into runs/release_2.3.rst (Release
-runs) when made; until then the figures below are from the working build
-that each names, and release 2.2's runs below are the last release runs.
+Release 2.3 is commit 1840994. It changes no input of either layout.
+`make signoff` in two clean checkouts of that commit with an empty build/
+and HOME, side by side (`PRODUCTS=dse` 64 minutes, `PRODUCTS=dse_rect` 40
+minutes), built both products, passed every sign-off run and every own
+check, both correlations of the L and the derivative's among them, and
+rebuilt both final DEFs with the hashes below. The release runs in those
+checkouts, `signoff run signoff/dse_rect.toml --release` (19 minutes),
+`signoff run signoff/dse_1200.toml --release` (20 minutes) and `signoff
+run signoff/dse.toml --release` (17 minutes), at most two at once, ended:
+
+    SIGNOFF PASS dse_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse_rect: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with nothing pending and the record compared, 20 of 20 items each
+(runs/release_2.3.rst, Release runs; runs/signoff_2.3.txt has their check
+lines). Their figures equal release 2.1's, which the columns above give;
+the faults check of each passed 4 of 4, the two mutant faults among them.
 
 * **Constraints of the 1.0625 GHz grade.** The L's views now hold
   `dse_941_func_SS.sdc`, `dse_941_func_TT.sdc` and `dse_941_func_FF.sdc`
@@ -123,7 +136,9 @@ that each names, and release 2.2's runs below are the last release runs.
 
   These are from `make PRODUCT=dse check-views` in the working build of
   commit 0423b36, whose final DEF is the one below, beside `signoff run
-  signoff/dse.toml` on that layout (runs/view_correlation_2.3.txt). Every
+  signoff/dse.toml` on that layout (runs/view_correlation_2.3.txt); the
+  release checkout's `make signoff` and the correlation run again on the
+  release run's folder gave the same 12 figures. Every
   worst slack and each of the 20 worst endpoints of either timing lies
   within 0.05 ps of sign-off's. The comparison at 833 ps in the same run
   gave release 2.2's table again.
@@ -551,7 +566,8 @@ and what it leaves out is in doc/integration.rst (Hand-off views).
 `make PRODUCT=dse_rect views` writes the derivative's views, the same set,
 into `build/dse_rect/views`, with the 1.2 GHz grade's constraints.
 Sizes are from the derivative's record checkout of commit 65f386f (final DEF
-SHA-256 e2657fa0bf8fdb01...), equal to the working build's:
+SHA-256 e2657fa0bf8fdb01...), equal to the working build's; the constraints
+sizes are from the working build of release 2.3:
 
 | View | File | Size (bytes) | Against the L |
 |---|---|---|---|
@@ -560,7 +576,7 @@ SHA-256 e2657fa0bf8fdb01...), equal to the working build's:
 | Timing at SS, TT and FF, one corner a session, no input drivers | `dse_SS.lib`, `dse_TT.lib`, `dse_FF.lib` | 4,234,552, 4,213,541, 4,308,016 | new, at 833 ps |
 | Netlist with the scan ports and spares, without fill and taps | `dse.v` | 8,317,809 | a new netlist of the same RTL |
 | Parasitics of the routed layout | `dse.spef` | 115,125,839 | new |
-| Constraints of the func (833 ps) and shift modes, one file a mode and corner (release 2.2) | `dse_func_SS.sdc`, `_TT`, `_FF`; `dse_shift_SS.sdc`, `_TT`, `_FF` | 794,117, 795,005, 797,959; 2,083,941, 2,084,829, 2,087,783 | new; one file a mode up to release 2.1 |
+| Constraints of the func (833 ps) and shift modes, one file a mode and corner (release 2.2) | `dse_func_SS.sdc`, `_TT`, `_FF`; `dse_shift_SS.sdc`, `_TT`, `_FF` | 794,317, 795,205, 798,159; 2,084,144, 2,085,032, 2,087,986 | new; one file a mode up to release 2.1 |
 
 Results go to `build/`, which is not committed. `.ci/run` is the CI script.
 
