@@ -3,17 +3,17 @@
 module dse_command_pulse (
     input  logic clk,
     input  logic rst_n,
-    input  logic cfg_rst_n,
+    input  logic toggle_valid,
     input  logic toggle,
     output logic pulse
 );
 
     logic toggle_seen;
 
-    // Follow the toggle. Take its reset value while the configuration side is in reset,
+    // Follow the toggle. Take its reset value while the configuration reset clears it,
     // so that the toggle returning to zero is never seen as a command.
     always_ff @(posedge clk) begin
-        toggle_seen <= toggle & cfg_rst_n;
+        toggle_seen <= toggle & toggle_valid;
     end
 
     // Pulse once for each change
@@ -22,7 +22,7 @@ module dse_command_pulse (
             pulse <= 1'b0;
         end
         else begin
-            pulse <= (toggle ^ toggle_seen) & cfg_rst_n;
+            pulse <= (toggle ^ toggle_seen) & toggle_valid;
         end
     end
 

@@ -72,6 +72,7 @@ module dse_control (
     logic        pop_toggle;
     logic        irq_clear_toggle;
     logic [2:0]  irq_clear_mask;
+    logic        toggle_valid;
     logic        start_command;
     logic        cfg_rst_n_delayed;
     logic        abort_command;
@@ -154,7 +155,6 @@ module dse_control (
     dse_core_status u_core_status (
         .clk                     (clk),
         .rst_n                   (rst_n),
-        .cfg_rst_n               (cfg_rst_n_delayed),
         .scan_en                 (scan_en),
         .start_toggle            (start_toggle),
         .abort_toggle            (abort_toggle),
@@ -162,6 +162,7 @@ module dse_control (
         .pop_toggle              (pop_toggle),
         .irq_clear_toggle        (irq_clear_toggle),
         .irq_clear_mask          (irq_clear_mask),
+        .toggle_valid            (toggle_valid),
         .start_command           (start_command),
         .abort_command           (abort_command),
         .busy                    (busy),
@@ -217,6 +218,7 @@ module dse_control (
         .pop_toggle              (pop_toggle),
         .irq_clear_toggle        (irq_clear_toggle),
         .irq_clear_mask          (irq_clear_mask),
+        .toggle_valid            (toggle_valid),
         .cfg_rst_n_delayed       (cfg_rst_n_delayed),
         .busy                    (busy),
         .flushing                (cmd_flush),

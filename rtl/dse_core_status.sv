@@ -4,7 +4,6 @@ module dse_core_status
 (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        cfg_rst_n,
     input  logic        scan_en,
 
     input  logic        start_toggle,
@@ -13,6 +12,7 @@ module dse_core_status
     input  logic        pop_toggle,
     input  logic        irq_clear_toggle,
     input  logic [2:0]  irq_clear_mask,
+    input  logic        toggle_valid,
     output logic        start_command,
     output logic        abort_command,
 
@@ -44,49 +44,50 @@ module dse_core_status
     logic       reread_counted;
     logic       base_uncorrectable;
     logic       log_push;
+    logic       line_step;
     logic [3:0] outcome_count [4];
     logic [3:0] outcome_step [4];
     logic [31:0] codeword_count [4];
 
     // Turn the command toggles into pulses
     dse_command_pulse u_start (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .cfg_rst_n (cfg_rst_n),
-        .toggle    (start_toggle),
-        .pulse     (start_command)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .toggle_valid (toggle_valid),
+        .toggle       (start_toggle),
+        .pulse        (start_command)
     );
 
     dse_command_pulse u_abort (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .cfg_rst_n (cfg_rst_n),
-        .toggle    (abort_toggle),
-        .pulse     (abort_command)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .toggle_valid (toggle_valid),
+        .toggle       (abort_toggle),
+        .pulse        (abort_command)
     );
 
     dse_command_pulse u_clear (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .cfg_rst_n (cfg_rst_n),
-        .toggle    (clear_toggle),
-        .pulse     (clear_command)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .toggle_valid (toggle_valid),
+        .toggle       (clear_toggle),
+        .pulse        (clear_command)
     );
 
     dse_command_pulse u_pop (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .cfg_rst_n (cfg_rst_n),
-        .toggle    (pop_toggle),
-        .pulse     (pop_command)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .toggle_valid (toggle_valid),
+        .toggle       (pop_toggle),
+        .pulse        (pop_command)
     );
 
     dse_command_pulse u_irq_clear (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .cfg_rst_n (cfg_rst_n),
-        .toggle    (irq_clear_toggle),
-        .pulse     (irq_clear_command)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .toggle_valid (toggle_valid),
+        .toggle       (irq_clear_toggle),
+        .pulse        (irq_clear_command)
     );
 
     // Count the base line's codewords by outcome
@@ -100,7 +101,10 @@ module dse_core_status
     end
 
     // Stage the codeword counts to keep the adders off the table read
+    // The line is staged with them, so that a line and its codewords are
+    // counted, or cleared, on the same edge.
     always_ff @(posedge clk) begin
+        line_step <= rst_n && base_move;
         for (int code = 0; code < 4; code++) begin
             if (!rst_n || !base_move) begin
                 outcome_step[code] <= 4'd0;
@@ -118,7 +122,7 @@ module dse_core_status
         .clk   (clk),
         .rst_n (rst_n),
         .clear (clear_command),
-        .step  (base_move),
+        .step  (line_step),
         .count (lines_done)
     );
 

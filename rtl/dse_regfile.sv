@@ -34,6 +34,7 @@ module dse_regfile (
     output logic        pop_toggle,
     output logic        irq_clear_toggle,
     output logic [2:0]  irq_clear_mask,
+    output logic        toggle_valid,
     output logic        cfg_rst_n_delayed,
 
     input  logic        busy,
@@ -94,6 +95,7 @@ module dse_regfile (
     logic [1:0]  throttle_strobe;
     logic        enable_strobe;
     logic        status_strobe;
+    logic        toggle_clear;
 
     // Register the configuration reset for the core. The pin has its whole cfg_clk budget
     // outside the block, so a core register cannot sample it on the clk edge between.
@@ -208,9 +210,19 @@ module dse_regfile (
         assign end_line[8*index +: 8] = end_byte;
     end
 
+    // Clear the toggles in a configuration reset
+    // A write taken on the reset's first edge still completes, so the toggles
+    // change on that edge and are cleared on the next. The core ignores the
+    // toggles while toggle_valid is low, so the clear is never a command.
+    assign toggle_clear = !cfg_rst_n && !write_accept;
+
+    always_ff @(posedge cfg_clk) begin
+        toggle_valid <= !toggle_clear;
+    end
+
     // Invert a toggle for each command. START with ABORT starts nothing.
     always_ff @(posedge cfg_clk) begin
-        if (!cfg_rst_n) begin
+        if (toggle_clear) begin
             start_toggle <= 1'b0;
             abort_toggle <= 1'b0;
             clear_toggle <= 1'b0;
@@ -226,7 +238,7 @@ module dse_regfile (
 
     // Pass an interrupt status clear with its mask
     always_ff @(posedge cfg_clk) begin
-        if (!cfg_rst_n) begin
+        if (toggle_clear) begin
             irq_clear_toggle <= 1'b0;
         end
         else if (status_strobe) begin
