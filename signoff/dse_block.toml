@@ -40,6 +40,29 @@ patch = "tests/faults/irq_old_set_term.patch"
 command = "tests/faults/bench_test.sh log_full"
 says = "found the log full, expected UNCORRECTABLE set"
 
+# A CONTROL or IRQ_STATUS write taken on the first edge of a configuration
+# reset acts once on the core
+[[fault]]
+name = "old_toggle_clear"
+patch = "tests/faults/old_toggle_clear.patch"
+command = "tests/run_directed.sh cfg_reset_write"
+says = "FAIL LOG_POP taken on the first edge of a configuration reset"
+
+# A line is counted with its codewords, so a clear takes both or neither
+[[fault]]
+name = "old_line_step"
+patch = "tests/faults/old_line_step.patch"
+command = "tests/run_directed.sh clear_on_count"
+says = "FAIL counters cleared with BASE_LINE moving"
+
+# The macro model drops its read data on an edge with ce_in low, as the
+# kit's model does
+[[fault]]
+name = "model_holds_output"
+patch = "tests/faults/model_holds_output.patch"
+command = "tests/run_sram_model.sh"
+says = "FAIL output lost on a disabled edge"
+
 # Mutants that survive the locked bench in the draws with seeds 2 and 3
 # A stage valid of a decode lane stuck at 1, or reset to 1, reaches no port
 # of the block in the locked bench's runs: the outcome table and the line

@@ -52,6 +52,18 @@ module sram_model_tb;
         end
     endtask
 
+    // Check that the read output no longer shows a word
+    task automatic expect_changed(input string name, input logic [63:0] previous);
+        if (rd_out !== previous) begin
+            passed++;
+            $display("PASS %s: read %h", name, rd_out);
+        end
+        else begin
+            failed++;
+            $display("FAIL %s: read %h, the word read before", name, rd_out);
+        end
+    endtask
+
     initial begin
         passed = 0;
         failed = 0;
@@ -76,10 +88,14 @@ module sram_model_tb;
         operate(1'b1, 1'b0, 8'h5c, 64'h0);
         expect_output("first entry unchanged by its neighbour", 64'h0a0a_8765_4321_a0a0);
 
-        // Hold the output while disabled
-        $display("Holding the output with the macro disabled");
+        // Lose the output on a disabled edge
+        // The kit's model drives the output unknown on an edge with ce_in low,
+        // so a model that holds it would hide a read used after an idle edge.
+        $display("Clocking the macro disabled after a read");
         operate(1'b0, 1'b1, 8'h5d, 64'hdead_beef_dead_beef);
-        expect_output("output held while disabled", 64'h0a0a_8765_4321_a0a0);
+        expect_changed("output lost on a disabled edge", 64'h0a0a_8765_4321_a0a0);
+        operate(1'b0, 1'b0, 8'h5c, 64'h0);
+        expect_changed("output lost on a second disabled edge", 64'h0a0a_8765_4321_a0a0);
         operate(1'b1, 1'b0, 8'h5d, 64'h0);
         expect_output("disabled write stores nothing", 64'h1111_2222_3333_4444);
 
