@@ -8,9 +8,19 @@ SIGNOFF_CONFIGS := $(PRODUCT_CONFIGS)
 
 .PHONY: test lock-check early
 
-# Run the bench, mutant, coverage and design checks of the sign-off command
+# Run the project's own benches, then the bench, mutant, coverage and design
+# checks of the sign-off command
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any did.
+UNIT_TESTS := tests/run_sram_model.sh tests/run_decode_lane.sh tests/run_directed.sh
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/test
+	@failed=""; \
+	for script in $(UNIT_TESTS); do \
+	    echo "test: $$script"; \
+	    $$script || failed="$$failed $$script"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/test || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi
 
 # Hold the placed design's constraints and taps to the limits
 early:
@@ -29,7 +39,7 @@ SIGNOFF_OUT_ROOT ?= build/signoff
 # Flags for the sign-off command, for example --release or --record, one at a time
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := ci-flow layout views check-power-sources picture-final
-SIGNOFF_CHECKS := scan-shift xcheck check-floorplan-final check-views equivalence-final
+SIGNOFF_CHECKS := scan-shift xcheck check-floorplan-final check-views scan-enable-window equivalence-final
 
 .PHONY: signoff
 signoff:
@@ -50,7 +60,7 @@ signoff:
 	    for check in $(SIGNOFF_CHECKS); do \
 	        echo "signoff: make PRODUCT=$$product $$check"; \
 	        $(MAKE) --no-print-directory PRODUCT=$$product $$check SCAN_NETLIST=build/$$product/final/dse.v \
-	            VIEW_SIGNOFF_DIR=$(SIGNOFF_OUT_ROOT)/$$first_config \
+	            VIEW_SIGNOFF_DIR=$(SIGNOFF_OUT_ROOT)/$$first_config WINDOW_SIGNOFF_DIR=$(SIGNOFF_OUT_ROOT)/$$first_config \
 	            SCAN_REFERENCE=build/$$product/place/dse.v FINAL_DEF=build/$$product/final/dse.def \
 	            EQ_FINAL_NETLIST=build/$$product/final/dse.v || failed="$$failed $$product:$$check"; \
 	    done; \
