@@ -374,3 +374,29 @@ path-classes-final:
 	    STAGE_DIR=$(FLOW_DIR)/path_classes_final \
 	    $(PNR_RUN) flow/path_classes.tcl 2>&1 | tee $(FLOW_DIR)/path_classes_final/path_classes.log | grep "^path_classes:"
 	@test -s $(FLOW_DIR)/path_classes_final/classes.rst || { echo "layout: no path class table"; exit 1; }
+
+# Window in which scan_en may change
+# No mode times scan_en, since each holds it by case analysis. The final
+# database is timed in shift with scan_en free, one corner a session, with
+# the parasitics of a sign-off run of the same layout (WINDOW_SIGNOFF_DIR).
+# Every load of the scan enable tree must be timed.
+WINDOW_SIGNOFF_DIR ?= $(PRODUCT_SIGNOFF_DIR)
+WINDOW_CORNERS ?= SS FF
+WINDOW_DIR ?= $(FLOW_DIR)/scan_enable
+WINDOW_DB ?= $(FINAL_DIR)/dse.odb
+
+.PHONY: scan-enable-window test-scan-enable-window-bad
+scan-enable-window:
+	@mkdir -p $(WINDOW_DIR)
+	@for corner in $(WINDOW_CORNERS); do \
+	    echo "scan_enable: session $$corner"; \
+	    LAYOUT_DB=$(WINDOW_DB) WINDOW_SPEF=$(WINDOW_SIGNOFF_DIR)/parasitics/$$corner.spef WINDOW_CORNER=$$corner \
+	        STAGE_DIR=$(WINDOW_DIR) $(PNR_RUN) flow/scan_enable_window.tcl > $(WINDOW_DIR)/$$corner.log 2>&1 || \
+	        { tail -n 3 $(WINDOW_DIR)/$$corner.log; echo "scan_enable: session $$corner failed"; exit 1; }; \
+	    grep "^scan_enable: " $(WINDOW_DIR)/$$corner.log; \
+	done
+
+# Show the window failing on a tree with one leaf buffer cut from its input
+test-scan-enable-window-bad:
+	WINDOW_DB=$(WINDOW_DB) WINDOW_SPEF=$(WINDOW_SIGNOFF_DIR)/parasitics/SS.spef BAD_DIR=$(FLOW_DIR)/scan_enable_bad \
+	    PNR_RUN="$(PNR_RUN)" tests/scan_enable_bad/run.sh
