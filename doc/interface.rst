@@ -111,8 +111,9 @@ may interleave.
 The engine accepts a returned beat when its epoch equals the current epoch, no
 flush is pending, the slot holds a line whose read has that beat outstanding,
 and the line is not stale. Every other beat is dropped and counted in
-DROPPED_BEATS. A dropped beat that was outstanding for its slot is no longer
-outstanding.
+DROPPED. A beat is judged in the cycle after its return, so a beat returned in
+the cycle of a snoop that makes its line stale, or later, is dropped. A dropped
+beat that was outstanding for its slot is no longer outstanding.
 
 Write data
 ----------
@@ -219,21 +220,26 @@ Lines in flight form the window [BASE_LINE, NEXT_LINE), at most 128 lines,
 and line ``a`` uses slot ``a mod 128``. The engine offers commands in this
 order of preference: the write command of a line whose beats have both been
 transferred and that is not stale, then the re-read of a stale line, then the
-read of NEXT_LINE. A new read is offered only while the window holds fewer than
-128 lines, NEXT_LINE is below END_LINE, no more than THROTTLE beats wait in the
-line buffer, and the copy has not been aborted. Each slot has at most one read
-outstanding. Re-reads are not limited by the window or by THROTTLE.
+read of NEXT_LINE. A write is offered at the earliest in the second cycle after
+the transfer of its line's second beat, and a re-read in the third cycle after
+the return of the last beat that is dropped. A new read can be offered in
+between. A new read is loaded only if, in the cycle before, the window holds
+fewer than 128 lines, NEXT_LINE is below END_LINE, no more than THROTTLE beats
+wait in the line buffer, and the copy has not been aborted. Each slot has at
+most one read outstanding. Re-reads are not limited by the window or by
+THROTTLE.
 
 A line is done when its write command has been transferred. BASE_LINE moves
 past done lines in address order, one a cycle. On each clk edge it advances by
 one when the write command of the line at BASE_LINE was transferred on an
-earlier edge, so it first moves on the edge after that transfer. Each line is
-counted when BASE_LINE moves past it. If any of its codewords was
-uncorrectable, the same edge logs the line, unless the log is full, and sets
-IRQ_STATUS.UNCORRECTABLE, whether the line was logged or not.
-A line snooped after its write-back was accepted is therefore counted once.
-The copy ends when BASE_LINE reaches END_LINE, or when it has been aborted and
-the window is empty. The engine then clears BUSY and sets IRQ_STATUS.DONE.
+earlier edge, so it first moves on the edge after that transfer. Because
+BASE_LINE passes each line once, a line snooped after its write-back was
+accepted is still counted once. If any
+codeword of a line was uncorrectable, the edge on which BASE_LINE moves past
+the line logs it, unless the log is full, and sets IRQ_STATUS.UNCORRECTABLE,
+whether the line was logged or not. The copy ends, with BUSY cleared and
+IRQ_STATUS.DONE set, on the clk edge after BASE_LINE reaches END_LINE, or after
+the window of an aborted copy empties.
 
 With wd_ready and cmd_ready high and returns within the window, the engine
 writes one line every two cycles (68 GB/s). Beats that must wait go into the
@@ -251,7 +257,11 @@ the buffer at address {slot, beat}, and a write takes the cycle because the
 decode cannot stall. Waiting beats are read oldest first, in cycles with no
 write. A read whose data finds the output stage still full, or taken by an
 arriving beat, is repeated, and a waiting beat is released only when its data
-reaches the output stage.
+reaches the output stage. A waiting beat therefore leaves only in a cycle in
+which no beat leaves the decode. Accepted returns in every cycle hold it, and
+BASE_LINE with it, for as long as they last. Live writes to other lines of the
+window at one every two cycles bring such returns, but they exceed the
+channel's 51.2 GB/s.
 
 Configuration port
 ------------------
@@ -260,15 +270,18 @@ The configuration port is an AXI4-Lite slave on cfg_clk with a 12-bit address
 and 32-bit data. All signals are named ``cfg_`` followed by the AXI4 name in
 lower case: awvalid, awready, awaddr, wvalid, wready, wdata, wstrb, bvalid,
 bready, bresp, arvalid, arready, araddr, rvalid, rready, rdata, rresp. cfg_irq
-is the interrupt output on cfg_clk, high while any bit of IRQ_STATUS is set and
-enabled.
+is the interrupt output, a cfg_clk register of IRQ_STATUS and IRQ_ENABLE. It
+is high after an edge that samples a bit of IRQ_STATUS set and enabled, and
+low after an edge that samples cfg_rst_n low.
 
 The slave takes a write when both the address and the data are valid, and has
 one write and one read in progress at most. Byte strobes apply to every
-read-write register. A write or read of an unmapped address returns SLVERR
-(0b10) and has no effect. Every other response is OKAY. A read and a write
-accepted on the same cfg_clk edge are both served, and the read returns the
-value from before the write.
+writable register, CONTROL and IRQ_STATUS included. An address that is not a
+multiple of 4 is unmapped, and a write or read of an unmapped address returns
+SLVERR (0b10) and has no effect. Every other response is OKAY. A read returns
+the value that the register holds in the cycle before the cfg_clk edge that
+takes the address. A read and a write accepted on the same cfg_clk edge are
+both served, so the read returns the value from before the write.
 
 ============ ====== ====== =============================================================
 Register     Offset Access Meaning
@@ -281,14 +294,14 @@ END_LINE     0x00C  RW     Line address after the last one, reset 0.
 THROTTLE     0x010  RW     Bits [8:0]: waiting beats above which no new read
                            is issued, reset 64.
 IRQ_ENABLE   0x014  RW     Bits [2:0], reset 0.
-IRQ_STATUS   0x018  R/W1C  Bit 0 DONE, bit 1 UNCORRECTABLE (an uncorrectable
-                           line was counted, logged or not), bit 2 CORE_RESET
-                           (a core reset has ended, reset value 1).
-STATUS       0x01C  R      Bit 0 BUSY, bit 1 FLUSHING, bit 2 ABORTED, bit 3
-                           CONFIG_ERROR, bit 4 LOG_NOT_EMPTY, bit 5 LOG_OVERFLOW,
-                           bit 8 EPOCH.
-NEXT_LINE    0x020  R      Line address of the next new read.
-BASE_LINE    0x024  R      Oldest line not yet done.
+IRQ_STATUS   0x018  R/W1C  Bit 0 DONE, bit 1 UNCORRECTABLE (BASE_LINE moved
+                           past an uncorrectable line, logged or not), bit 2
+                           CORE_RESET (a core reset has ended, reset value 1).
+STATUS       0x01C  R      Bit 0 BUSY, bit 1 FLUSHING (cmd_flush), bit 2 ABORTED,
+                           bit 3 CONFIG_ERROR, bit 4 LOG_NOT_EMPTY, bit 5
+                           LOG_OVERFLOW, bit 8 EPOCH.
+NEXT_LINE    0x020  R      Line address of the next new read, reset 0.
+BASE_LINE    0x024  R      Oldest line not yet done, reset 0.
 LINES_DONE   0x028  R      Lines done.
 CW_CLEAN     0x02C  R      Codewords with outcome 0.
 CW_ERASURE   0x030  R      Codewords with outcome 1.
@@ -301,22 +314,41 @@ REREADS      0x048  R      Re-reads issued.
 ============ ====== ====== =============================================================
 
 The counters from LINES_DONE to REREADS are 32 bits wide and saturate. They
-count only while the engine is busy, and lines and codewords are counted when
-BASE_LINE moves past their line. CLEAR_COUNTERS sets them to zero and clears
-LOG_OVERFLOW. The log keeps the first 16 uncorrectable lines that are not
-popped. A line that finds it full is not logged and sets LOG_OVERFLOW, and
-like every uncorrectable line it sets IRQ_STATUS.UNCORRECTABLE. The line
-itself changes neither LOG_COUNT nor LOG_HEAD. LOG_POP removes the oldest entry
-and has no effect on an empty log.
+count only events that occur while the engine is busy. A line and its eight
+codewords are counted together, in LINES_DONE and the four codeword counters,
+on the clk edge after the edge on which BASE_LINE moves past the line.
+DROPPED counts on the second clk edge after the edge that captures a dropped
+beat, and REREADS on the edge after the re-read's transfer.
+
+CLEAR_COUNTERS sets the counters to zero and clears LOG_OVERFLOW. An event on
+the edge on which CLEAR_COUNTERS acts is not counted, and LOG_OVERFLOW set on
+that edge stays set. A clear that acts on the edge on which BASE_LINE moves
+past a line therefore leaves that line counted with its eight codewords, and
+one that acts on the following edge clears the line with its codewords. After
+any clear, CW_CLEAN + CW_ERASURE + CW_CORRECTED + CW_UNCORR equals
+8 x LINES_DONE.
+
+The log keeps the first 16 uncorrectable lines that are not popped. A line
+that finds it full is not logged and sets LOG_OVERFLOW, and like every
+uncorrectable line it sets IRQ_STATUS.UNCORRECTABLE. The line itself changes
+neither LOG_COUNT nor LOG_HEAD. LOG_POP removes the oldest entry and has no
+effect on an empty log. A LOG_POP and an uncorrectable line that BASE_LINE
+moves past on the same edge both see the log as it was before that edge. On an
+empty log the pop does nothing and the line is logged. On a full log the line
+is not logged, LOG_OVERFLOW is set and the pop removes the oldest entry.
 
 START begins a copy if the engine is idle. It loads FAILED, START_LINE and
 END_LINE into the core, sets NEXT_LINE and BASE_LINE to START_LINE, and clears
-ABORTED and CONFIG_ERROR. If FAILED is above 19, nothing starts and
-CONFIG_ERROR is set. A copy with END_LINE at or below START_LINE ends at once
-with no line read. START while busy has no effect. ABORT stops new reads of a
-busy engine. Lines already read are finished, and the engine then goes idle with
-ABORTED set. A write with both START and ABORT set starts nothing. A write of
-CONTROL is seen once by the core, in one core cycle.
+ABORTED and CONFIG_ERROR. If FAILED is above 19, nothing starts, ABORTED
+keeps its value and CONFIG_ERROR is set. A copy with END_LINE at or below
+START_LINE ends at once with no line read. START while busy has no effect.
+ABORT stops new reads of a busy engine. ABORTED is set on the edge on which
+ABORT acts, while the lines already read finish, and the engine then goes
+idle. An ABORT that acts on the edge on which the copy ends still sets
+ABORTED. A write with both START and ABORT set starts nothing. The core sees
+each CONTROL write once, and each of its commands acts on the second clk edge
+after the cfg_clk edge on which the slave takes the write. After ABORT, a new
+read can still be loaded on that edge.
 
 FAILED, START_LINE and END_LINE may be written at any time. The core reads them
 only at START. THROTTLE is read by the core in every cycle.
@@ -324,21 +356,22 @@ only at START. THROTTLE is read by the core in every cycle.
 IRQ_STATUS bits are set by core events and cleared by writing 1. DONE is set
 when a copy ends, UNCORRECTABLE on each edge on which BASE_LINE moves past an
 uncorrectable line, and CORE_RESET when a core reset ends. A write of
-IRQ_STATUS clears its bits on the second clk edge after the cfg_clk edge on
-which the slave takes the write. A bit set by an event on that same edge stays
-set, because events take precedence over the clear.
+IRQ_STATUS clears its bits on the edge on which a CONTROL command taken with it
+would act. A bit set by an event on that same edge stays set, because events
+take precedence over the clear.
 
 Resets
 ------
 
-A core reset (rst_n low) alone returns the core to idle: the window, slot
+A core reset (rst_n low) alone returns the core to idle. The window, slot
 table, pipeline, line buffer, counters, log and IRQ_STATUS go to their reset
-values, BUSY is clear and IRQ_STATUS.CORE_RESET is set. The epoch inverts once
-for each assertion of rst_n and is not changed by cfg_rst_n alone. cmd_flush is
-high during the reset and until the scheduler acknowledges. The configuration
-registers keep their values. A CONTROL write whose core cycle falls while rst_n
-is low has no effect. While the core is in reset, reads of its registers return
-their reset values.
+values, BUSY, ABORTED and CONFIG_ERROR clear, and IRQ_STATUS.CORE_RESET is
+set. The epoch inverts on the first clk edge that samples rst_n low and is not
+changed by cfg_rst_n alone. cmd_flush is high during the reset and until the
+scheduler acknowledges. The configuration registers keep their values. A write
+of CONTROL or IRQ_STATUS has no effect when the clk edge on which it acts, or
+the clk edge before it, samples rst_n low. While the core is in reset, reads of
+its registers return their reset values.
 
 A configuration reset (cfg_rst_n low) alone returns FAILED, START_LINE,
 END_LINE, THROTTLE and IRQ_ENABLE to their reset values, ends any transfer in
@@ -347,18 +380,19 @@ that port low. A running copy goes on with the values loaded at START, and
 takes THROTTLE's reset value. No command is seen by the core because of the
 reset.
 
-Both resets together, as at power-up, also set the epoch to 0.
+Both resets together, that is rst_n low on a clk edge on which the core sees
+cfg_rst_n low, as at power-up, also set the epoch to 0. The core sees
+cfg_rst_n through a cfg_clk register, one cfg_clk cycle after the pin.
 
 No port accepts a transfer while its own logic is in reset. Returned beats are
 dropped while rst_n is low. The outputs come from registers, so wd_valid,
 cmd_valid and snp_ready are low from the first clk edge that samples rst_n low
 until the reset ends, and cfg_awready, cfg_wready, cfg_arready, cfg_bvalid and
 cfg_rvalid likewise on cfg_clk. A transfer in the cycle before that first edge
-completes normally. A read command or write data taken then is discarded by the
-flush that follows, and a write command taken then is a complete write.
-
-The core sees cfg_rst_n through a cfg_clk register, so a configuration reset
-reaches the core one cfg_clk cycle after the pin.
+completes normally, and the commands of a CONTROL or IRQ_STATUS write taken
+then act once on the core. A START among them loads the reset values of
+FAILED, START_LINE and END_LINE, which those registers take on that edge. A read command or write data taken then is discarded
+by the flush that follows, and a write command taken then is a complete write.
 
 Scan
 ----

@@ -88,15 +88,16 @@ Edge  Stage
 7     Error value and erasure value
 8     Correction and outcome
 9     Re-encoded check symbols, poison, spare symbol placed in the failed field
-10    Output stage (cut-through) or buffer write
-11    Buffer read, address into the macros
-12    Output stage loaded from the macros
+10    Output stage (cut-through), or buffer write registered at the macro inputs
+11    Buffer read address registered at the macro inputs
+12    Macros read
+13    Output stage loaded from the macros
 ===== ===========================================================================
 
 Without contention a beat is transferred at the write-data port ten edges
 after it was captured, against the 14 that the scheduler's write slots assume.
-A beat that waits alone is written at edge 10 and can leave at edge 12. Two
-cycles stay in reserve. The raw codewords travel beside the decode (640 bits
+A beat that waits alone is transferred 13 edges after its capture, one cycle
+inside that bound. The raw codewords travel beside the decode (640 bits
 for seven stages), and every stage register is clock-gated by its stage's
 valid bit.
 

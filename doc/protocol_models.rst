@@ -95,18 +95,20 @@ Liveness    From every reachable state the end of the copy can still be
 Decisions taken in the models
 -----------------------------
 
-The interface leaves some orders within one cycle open. The models take the
-following readings, and the RTL must follow them.
+The interface leaves some orders within one cycle open. The readings below
+are the RTL's, and the models take them except where a reading says
+otherwise.
 
-* A line is in the window from the cycle after its read is transferred, since
-  NEXT_LINE names the line whose read is offered.
+* A line is in the window from the first cycle in which its read is offered,
+  because NEXT_LINE moves past it in that cycle. The pipeline model takes a
+  line into the window only when its read is transferred.
 * A write command counts as offered from its first cycle on the port, so a
   snoop in that cycle does not mark the line stale. This matches the commit
   rule.
-* The next command is chosen from the tables as updated in the current cycle,
-  snoop included. An RTL that chooses one cycle ahead from the registered
-  tables needs the snoop of that cycle as a bypass, or it offers the write of a
-  stale line.
+* The next command is chosen from the tables of the previous edge, with the
+  snoop of the current cycle as a bypass, so the write of a line snooped in
+  that cycle is not offered. The pipeline model chooses from the tables as
+  updated in the current cycle, snoop included.
 * "Re-read three times" means three or more. The count saturates.
 * cmd_flush_ack is a level that the scheduler keeps high until cmd_flush falls,
   and the engine samples it only after rst_n has risen.
