@@ -58,6 +58,16 @@ set early_branch_limit_below_bar 5
 set early_branch_buffer {BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set early_branch_reach 150
 
+# Clock the snoop registers late
+# Registers that the snoop ports reach within late_branch_window ps of a miss
+# get one buffer of their own on their leaf net if the paths they launch have
+# late_branch_room ps, and a second one if they have twice that. The buffers
+# take them past the mean by less than the port register skew bar.
+set late_branch_ports {snp_valid snp_addr[*]}
+set late_branch_window 20
+set late_branch_room 25
+set late_branch_buffer BUFx4f_ASAP7_75t_L
+
 # Delay of the configuration tree
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_balance_step 15.0
@@ -101,6 +111,13 @@ set antenna_margin 10
 # buffers, and keeps the logic and its pins.
 set eco_setup_margin 25
 set eco_hold_margin 2
+# A snoop register that still misses after routing is clocked later by a
+# buffer of its own on its clock pin, two beyond a miss of eco_late_split ps,
+# where each buffer is taken as eco_late_delay ps and the paths that the
+# register launches keep eco_late_room ps more.
+set eco_late_split 8
+set eco_late_delay 15
+set eco_late_room 10
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -337,6 +337,58 @@ foreach corner $layout_corners {
     }
 }
 
+# Clock the snoop registers late
+# The snoop address reaches the stale flags and cmd_valid through the window
+# compare, the longest port path. Its budget counts from the mean register
+# arrival, and the tree clocks these registers near the mean, so each is
+# moved later by one or two buffers of its own, as far as the paths it
+# launches allow. The stage stops if that takes any of them past the port
+# register skew bar.
+set core_mean [mean_clock_arrival clk $corner_slow]
+set late_groups [dict create]
+foreach path [find_timing_paths -from [get_ports $late_branch_ports] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $late_branch_window] {
+    set register [[get_property $path endpoint] instance]
+    set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+    if {[llength $clock_pin] != 1} {
+        continue
+    }
+    set launched [find_timing_paths -from $register -path_delay max]
+    set room [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 1e9}]
+    if {$room > $late_branch_room} {
+        set levels [expr {$room > 2 * $late_branch_room ? 2 : 1}]
+        dict lappend late_groups [get_full_name [get_nets -of_objects $clock_pin]] [list $clock_pin $levels]
+    }
+}
+set late_pins {}
+dict for {net entries} $late_groups {
+    set pins {}
+    set second {}
+    foreach entry $entries {
+        lassign $entry pin levels
+        lappend pins $pin
+        if {$levels == 2} {
+            lappend second $pin
+        }
+    }
+    insert_buffer -buffer_cell $late_branch_buffer -load_pins $pins -buffer_name ${net}_late -net_name ${net}_late
+    if {[llength $second]} {
+        insert_buffer -buffer_cell $late_branch_buffer -load_pins $second -buffer_name ${net}_later -net_name ${net}_later
+    }
+    lappend late_pins {*}$pins
+}
+estimate_parasitics -placement
+if {[llength $late_pins]} {
+    set latest [tcl::mathfunc::max {*}[pin_arrivals $late_pins clk $corner_slow]]
+    puts [format "cts: %d snoop registers on %d leaf nets clocked late, the latest %.1f ps after the mean" \
+        [llength $late_pins] [dict size $late_groups] [expr {$latest - $core_mean}]]
+    if {$latest - $core_mean > $port_skew_bar} {
+        error [format "cts: a snoop register is %.1f ps after the mean, past the %.2f ps bar" [expr {$latest - $core_mean}] $port_skew_bar]
+    }
+} else {
+    puts "cts: no snoop register clocked late"
+}
+
 # Repair drive, setup and hold
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin

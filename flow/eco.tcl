@@ -43,6 +43,27 @@ puts [format "eco: before repair, setup %.1f ps at %s, hold %.1f ps" $setup_befo
 set setup_miss [expr {$setup_before < $eco_setup_margin}]
 set hold_miss [expr {$hold_before < $eco_hold_margin}]
 
+# List the snoop registers that still miss
+# Each gets one buffer on its clock pin, or two if it misses by more than
+# eco_late_split ps, where the paths it launches keep eco_late_room ps beyond
+# eco_late_delay ps a buffer.
+set late_pins {}
+foreach path [find_timing_paths -from [get_ports $late_branch_ports] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    set register [[get_property $path endpoint] instance]
+    set clock_pin [get_pins -quiet -of_objects $register -filter "name == CLK"]
+    if {[llength $clock_pin] != 1} {
+        continue
+    }
+    set levels [expr {-[get_property $path slack] > $eco_late_split ? 2 : 1}]
+    set launched [find_timing_paths -from $register -path_delay max]
+    set room [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 1e9}]
+    if {$room > $levels * $eco_late_delay + $eco_late_room} {
+        lappend late_pins [list $clock_pin $levels]
+    }
+}
+puts "eco: [llength $late_pins] snoop registers to clock later"
+
 # Repair and route again
 # Setup repair keeps the logic, its pins and its buffers (the port buffers
 # among them: one removed at cmd_ready failed the sign-off port check), hold
@@ -51,6 +72,15 @@ set changed 0
 if {$setup_miss || $hold_miss} {
     set cells_before [llength [$block getInsts]]
     global_route -start_incremental
+    set late_index 0
+    foreach entry $late_pins {
+        lassign $entry clock_pin levels
+        for {set level 0} {$level < $levels} {incr level} {
+            insert_buffer -buffer_cell $late_branch_buffer -load_pins $clock_pin \
+                -buffer_name eco_late_$late_index -net_name eco_late_net_$late_index
+            incr late_index
+        }
+    }
     if {$setup_miss} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     }
