@@ -23,11 +23,12 @@ read_constraints $constraints
 # Free scan_en and count it from the port registers' edge
 # The block's modes hold scan_en by case analysis, so no mode times it. Here
 # it changes at 0 ps from the mean register arrival of either clock, and the
-# slacks give the window in which it may change.
+# slacks give the window in which it may change. The first delay replaces
+# both of the constraints' 30% budgets, and says so (STA-9738).
 unset_case_analysis [get_ports scan_en]
 set core [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
-set_input_delay {*}$core 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$core 0 [get_ports scan_en]
 set_input_delay {*}$config 0 -add_delay [get_ports scan_en]
 
 # Walk the scan enable tree to its loads
