@@ -114,10 +114,17 @@ set eco_hold_margin 2
 # A snoop register that still misses after routing is clocked later by a
 # buffer of its own on its clock pin, two beyond a miss of eco_late_split ps,
 # where each buffer is taken as eco_late_delay ps and the paths that the
-# register launches keep eco_late_room ps more.
+# register launches keep eco_late_room ps more, and the register stays
+# eco_late_skew_margin ps inside the port register skew bar. One that has no
+# room under the bar for a buffer has the late buffer before it weakened,
+# to the weakest of eco_late_weaker that keeps every register behind it
+# eco_late_skew_margin_weaker ps inside the bar.
 set eco_late_split 8
 set eco_late_delay 15
 set eco_late_room 10
+set eco_late_skew_margin 5
+set eco_late_weaker {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set eco_late_skew_margin_weaker 1.5
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

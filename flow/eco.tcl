@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/config_layout.tcl
+source flow/clock_branches.tcl
 
 set start_time [clock seconds]
 set routed [stage_input ROUTE_DB $build_root/route/$design.odb]
@@ -46,8 +47,12 @@ set hold_miss [expr {$hold_before < $eco_hold_margin}]
 # List the snoop registers that still miss
 # Each gets one buffer on its clock pin, or two if it misses by more than
 # eco_late_split ps, where the paths it launches keep eco_late_room ps beyond
-# eco_late_delay ps a buffer.
+# eco_late_delay ps a buffer, and where the buffers leave the register
+# eco_late_skew_margin ps inside the port register skew bar.
+set core_mean [mean_clock_arrival clk $corner_slow]
+set port_skew_bar [expr {$port_skew_share * [get_property [get_clocks clk] period]}]
 set late_pins {}
+set weaker_drivers [dict create]
 foreach path [find_timing_paths -from [get_ports $late_branch_ports] -path_delay max -group_path_count 100000 \
                   -endpoint_path_count 1 -slack_max 0] {
     set register [[get_property $path endpoint] instance]
@@ -56,13 +61,49 @@ foreach path [find_timing_paths -from [get_ports $late_branch_ports] -path_delay
         continue
     }
     set levels [expr {-[get_property $path slack] > $eco_late_split ? 2 : 1}]
+    set lateness [expr {[mean_pin_arrival $clock_pin clk $corner_slow] - $core_mean}]
+    set skew_levels [expr {int(floor(($port_skew_bar - $eco_late_skew_margin - $lateness) / $eco_late_delay))}]
+    set levels [expr {min($levels, $skew_levels)}]
     set launched [find_timing_paths -from $register -path_delay max]
     set room [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 1e9}]
-    if {$room > $levels * $eco_late_delay + $eco_late_room} {
+    if {$levels > 0 && $room > $levels * $eco_late_delay + $eco_late_room} {
         lappend late_pins [list $clock_pin $levels]
+    } elseif {$skew_levels <= 0} {
+        set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+        dict set weaker_drivers [get_full_name [$driver instance]] [$driver instance]
     }
 }
-puts "eco: [llength $late_pins] snoop registers to clock later"
+puts "eco: [llength $late_pins] snoop registers to clock later, [dict size $weaker_drivers] late buffers to weaken"
+
+# Take the latest that the bar allows for a late buffer
+# Every register behind the buffer must stay eco_late_skew_margin ps inside
+# the bar, and the paths they launch keep eco_late_room ps. Returns the
+# master kept, the buffer's own where no weaker one serves.
+proc weaken_late_buffer {buffer} {
+    global eco_late_weaker eco_late_skew_margin_weaker eco_late_room port_skew_bar core_mean corner_slow
+    set own [get_property $buffer ref_name]
+    if {![string match *_late* [get_full_name $buffer]]} {
+        return $own
+    }
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    foreach master $eco_late_weaker {
+        replace_cell $buffer $master
+        set latest [tcl::mathfunc::max {*}[pin_arrivals $loads clk $corner_slow]]
+        set room 1e9
+        foreach load $loads {
+            set launched [find_timing_paths -from [$load instance] -path_delay max]
+            if {[llength $launched]} {
+                set room [expr {min($room, [get_property [lindex $launched 0] slack])}]
+            }
+        }
+        if {$latest - $core_mean <= $port_skew_bar - $eco_late_skew_margin_weaker && $room >= $eco_late_room} {
+            return $master
+        }
+    }
+    replace_cell $buffer $own
+    return $own
+}
 
 # Repair and route again
 # Setup repair keeps the logic, its pins and its buffers (the port buffers
@@ -80,6 +121,9 @@ if {$setup_miss || $hold_miss} {
                 -buffer_name eco_late_$late_index -net_name eco_late_net_$late_index
             incr late_index
         }
+    }
+    dict for {name buffer} $weaker_drivers {
+        puts "eco: late buffer $name takes [weaken_late_buffer $buffer]"
     }
     if {$setup_miss} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
