@@ -421,3 +421,65 @@ default and with seeds 2 and 3 (runs/release_2.3.rst).
        shows the bench failing on it.
      - the faults check of every sign-off run (mutant_stage2_valid_stuck_1,
        mutant_stage3_valid_reset_1)
+
+Review of the configuration reset, the counters, scan_en and the macro model
+----------------------------------------------------------------------------
+
+Release 2.4 mends two faults of the RTL and two checks that were weaker than
+these documents said. Both products were laid out again with the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - A CONTROL or IRQ_STATUS write whose transfer completes on the first
+       cfg_clk edge that samples cfg_rst_n low was lost. The configuration
+       reset of the command toggles took precedence over the write, and the
+       core masked the toggles with its registered copy of cfg_rst_n, which
+       fell on the same edge.
+     - serious
+     - The toggles are cleared only on a reset edge that carries no write,
+       and the core ignores them while toggle_valid, registered from that
+       clear, is low. The write acts once, and the reset itself is never a
+       command.
+     - ``cfg_reset_write``, ``cfg_reset_before`` and ``cfg_reset_idle`` of
+       tests/directed_tb.sv in ``make test``; the planted fault
+       old_toggle_clear
+   * - 25
+     - LINES_DONE stepped on the edge on which BASE_LINE moves, and the
+       codeword counters one edge later, so a CLEAR_COUNTERS acting between
+       the two left a cleared line's eight codewords counted, and a read
+       between them saw the line without its codewords.
+     - serious
+     - The line is staged with its codewords and counted on the same edge,
+       the edge after BASE_LINE moves past it.
+     - ``clear_on_count`` of tests/directed_tb.sv (the clear swept over 13
+       edges of the write command's transfer); the planted fault
+       old_line_step
+   * - 26
+     - The integration notes said that scan_en is timed on both clocks, but
+       every mode holds it by case analysis, so no check of the block or of
+       its views covered a path from it.
+     - serious
+     - scan_en stays untimed in every mode, and the integration notes state
+       what the chip must give it. ``make scan-enable-window`` times the
+       final layout in shift with scan_en free and gives the window, and
+       stops unless every register and clock gate on the scan enable tree
+       is timed.
+     - ``make scan-enable-window`` in ``make signoff``; ``make
+       test-scan-enable-window-bad``
+   * - 27
+     - The macro model held its read data across an edge with ce_in low,
+       which the kit's model drives unknown, so a design that used rd_out
+       after an idle edge would pass every simulation.
+     - minor
+     - The model leaves random data on rd_out after such an edge, and the
+       macro model test asserts that the word read before is gone.
+     - tests/sram_model_tb.sv in ``make test``; the planted fault
+       model_holds_output

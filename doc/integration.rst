@@ -12,29 +12,27 @@ supply that the block needs from the chip, the budgets it was closed to, and
 the views you get with it. The behaviour at the ports is in the interface
 specification, and the floorplan and clocking in the plan.
 
-The current release is 2.2. It re-issues the hand-off constraints of both
-products, one file a mode and corner, so that they time the ports as the
-block's sign-off timing does (Which constraints file at which corner); both
-layouts and all other views are release 2.1's. Its L is release 2.0's
-layout, rebuilt from the
-same tree with the same final DEF, and the sections up to The 1.2 GHz grade
-describe it with release 2.0's figures. Release 2.0 was a new layout of
-release 1.2's RTL. It was placed,
-clocked and routed in full with the constraints of the 1.2 GHz grade, in
-release 1.2's L outline, with every pin at the same place, layer and order
-and the same M8 and M9 supply mesh and bumps. The same layout is signed off
-at both grades, with signoff/dse_1200.toml at 1.2 GHz and signoff/dse.toml at
-1.0625 GHz. The function and the cycle behaviour of every port are those of
-release 1.2 (interface specification, Changes in release 2.0). What changes
-for the chip is listed under The 1.2 GHz grade.
+The current release is 2.4. It mends two faults of the RTL at the
+configuration port (interface specification, Resets and Configuration
+port), states that scan_en is timed in no mode and what your chip must give
+it instead (Scan), and brings new layouts of both products, built from the
+same floorplans, pins, grids and bumps with the mended RTL. The function and
+the cycle behaviour of every other port are release 2.3's. The same L layout
+is signed off at both grades, with signoff/dse_1200.toml at 1.2 GHz and
+signoff/dse.toml at 1.0625 GHz, and dse_rect at 1.2 GHz with
+signoff/dse_rect.toml. What changes for the chip against release 2.0 is
+listed under The 1.2 GHz grade and The rectangular derivative.
 
-The figures below are from release 2.0's record runs: ``make signoff
-SIGNOFF_FLAGS=--record`` in a clean checkout of commit 99171ee ran
-signoff/dse_1200.toml and signoff/dse.toml on the layout it built, and gave
-the clock arrivals, drop, power and slack at each grade (runs/release_2.0.rst).
-Pins, views and view checks are from ``make views``, ``make check-views`` and
-``make liberty-ports`` in the working build of the same commit, whose final
-DEF equals the record run's (SHA-256 43e6358460...).
+The figures below are from release 2.4's record runs: ``make signoff
+SIGNOFF_FLAGS=--record`` in clean checkouts of commit d2a96b5 ran
+signoff/dse_1200.toml and signoff/dse.toml on the L it built and
+signoff/dse_rect.toml on dse_rect, and gave the clock arrivals, drop, power
+and slack at each grade (runs/release_2.4.rst). Views and view checks are
+from the same runs, and the power breakdown, hold buffers and the timing
+views against the block from ``make power-breakdown``, ``make hold-groups``
+and ``make liberty-ports`` in the same checkouts. Final DEF SHA-256: the L
+fc54631af8..., dse_rect 38887bf8b5.... A table that names an earlier
+release keeps that release's figures.
 
 Outline and pins
 ----------------
@@ -99,8 +97,8 @@ layout, and the runs at both grades give the same arrivals:
 ========= ======= ======= =======
 Clock     SS      TT      FF
 ========= ======= ======= =======
-clk       257 ps  188 ps  151 ps
-cfg_clk   249 ps  186 ps  150 ps
+clk       249 ps  187 ps  153 ps
+cfg_clk   257 ps  192 ps  155 ps
 ========= ======= ======= =======
 
 Balance the chip's registers that talk to the block to these arrivals, not to
@@ -127,8 +125,9 @@ rst_n                                     in        376 ps       425 ps
 ``scan_*`` on cfg_clk (chain 15)          in, out   499.8 ps     564.6 ps
 ========================================= ========= ============ ============
 
-The scan budgets apply in functional mode, and scan_en is timed on both
-clocks. Each budget is about the same share of the period at both grades,
+The scan budgets apply to scan_in and scan_out in functional mode. scan_en
+is timed in no mode, and Scan gives the window that it needs instead. Each
+budget is about the same share of the period at both grades,
 35% of the core period for the read return, 40% for write data and 45% for
 the command and snoop ports and rst_n. The configuration budget is the
 cfg_clk period less 1 ps, and each scan budget 30% of its clock's period.
@@ -143,14 +142,17 @@ own grade's clocks and budgets:
 ========== ========= ========= ========= ========= ========= =========
 Grade      Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
 ========== ========= ========= ========= ========= ========= =========
-1.2 GHz    +21.6     +130.2    +186.4    +9.8      +7.5      +1.2
-1.0625 GHz +80.6     +189.2    +245.4    +9.8      +7.5      +1.2
+1.2 GHz    +6.3      +118.8    +177.4    +10.5     +7.6      +1.5
+1.0625 GHz +65.3     +177.8    +236.4    +10.5     +7.6      +1.5
 ========== ========= ========= ========= ========= ========= =========
 
-At both grades the worst setup path runs from snp_addr[0] to the
-sequencer's cmd_valid register, and the worst hold path at FF from
-rr_data[554] to its ingress register. Both grades read the same hold
-slack.
+At both grades the worst setup path runs from snp_addr[0] through the window
+compare to a stale flag or the sequencer's cmd_valid register. These
+registers are clocked up to 37 ps after the mean arrival, within the port
+register skew bar, because the snoop budget counts from the mean and their
+compare is the longest port path. The worst hold path at FF runs from a
+write-data register of macro 0 to its wd_in pin. Both grades read the same
+hold slack.
 
 Resets and flush
 ----------------
@@ -207,47 +209,66 @@ bumps' footprints on M9:
 ===== ========== ================ ========================= ==============================================
 Rail  Grade      Block's drop     Left for the chip's grid  Worst point
 ===== ========== ================ ========================= ==============================================
-VDD   1.2 GHz    0.61% (4.24 mV)  1.39% (9.76 mV)           clock buffer of macro 6 of the line buffer
-VDD   1.0625 GHz 0.54% (3.77 mV)  1.46% (10.23 mV)          the same clock buffer
-VSS   1.2 GHz    0.60% (4.2 mV)   1.40% (9.8 mV)            a clock buffer near (167.67, 2.16)
-VSS   1.0625 GHz 0.53% (3.72 mV)  1.47% (10.28 mV)          the same clock buffer
+VDD   1.2 GHz    0.65% (4.57 mV)  1.35% (9.43 mV)           clock buffer of macro 6 of the line buffer
+VDD   1.0625 GHz 0.58% (4.05 mV)  1.42% (9.95 mV)           the same clock buffer
+VSS   1.2 GHz    0.57% (4.01 mV)  1.43% (9.99 mV)           a clock buffer near (167.56, 3.24)
+VSS   1.0625 GHz 0.51% (3.55 mV)  1.49% (10.45 mV)          the clock buffer of macro 6
 ===== ========== ================ ========================= ==============================================
 
-The block's power on the sustained workload at TT is 73.98 mW at 1.2 GHz:
-40.37 mW in the cells and 33.61 mW in the ten macros (54.73 mW internal with
-the macros, 17.81 mW switching, 1.44 mW leakage). At 1.0625 GHz it is
-65.66 mW, with 35.76 mW in the cells and 29.91 mW in the macros (48.46 mW
-internal, 15.77 mW switching, 1.44 mW leakage). Budget the block with the
+The block's power on the sustained workload at TT is 75.10 mW at 1.2 GHz:
+40.60 mW in the cells and 34.50 mW in the ten macros (54.80 mW internal with
+the macros, 18.88 mW switching, 1.42 mW leakage). At 1.0625 GHz it is
+66.65 mW, with 35.96 mW in the cells and 30.70 mW in the macros (48.52 mW
+internal, 16.72 mW switching, 1.42 mW leakage). Budget the block with the
 figure of its grade. The macros take the figure of their own view at each
-clock (Line buffer macros).
-
-Release 1.2, on its own layout at 1.0625 GHz, drew 65.32 mW with drops of
-0.59% and 0.54% (runs/release_1.2.rst). Release 1.0 drew 69.4 mW with drops
-of 0.62% and 0.53% (``signoff run signoff/dse.toml --only power,ir`` at
-commit aba3f34 on its layout, runs/baseline/power_ir_1.0.txt). Its first
-records gave 99.4 mW and drops of 0.92% and 0.81%, because the limits then
-added the 3 mW a macro once more on top of the macro's own view. These
-figures are estimates, since the macro power comes from its Liberty view
-alone.
+clock (Line buffer macros). Release 2.0's layout drew 73.98 mW and
+65.66 mW. These figures are estimates, since the macro power comes from its
+Liberty view alone.
 
 Scan
 ----
 
 The block holds 16 scan chains with one shared scan_en. Chains 0 to 14 hold
 the clk registers (914 or 915 flops each) and chain 15 the cfg_clk registers
-(129 flops). Every scan flop has only an inverting output, so a chain
+(130 flops). Every scan flop has only an inverting output, so a chain
 inverts its data once for each flop, and the chains of odd length (all but
-chains 0, 5 and 10) give out the complement of what went in. Each chain
+chains 0, 7 and 15) give out the complement of what went in. Each chain
 is ordered along the clock tree once it is built: the flops behind one clock
 gate follow each other, and within a gate's branch the flops of one leaf
 buffer, so that few links join flops whose clocks differ and the shift paths
-need few hold buffers. In shift mode
-both clocks run at 100 MHz with scan_en high, and the clock gates pass the
-clock. Drive scan_en low in functional mode. The chain lengths are from
-``make scan-shift`` on the final netlist of release 2.0, which shifted a
-pattern through all 16 chains, and the floorplan check of the final layout
-(``make check-floorplan-final``) reads the same lengths. They are release
-1.2's.
+need few hold buffers. In shift mode both clocks run at 100 MHz with scan_en
+high, and the clock gates pass the clock. Drive scan_en low in functional
+mode. The chain lengths are those of both products in release 2.4, from
+``make scan-shift`` on each final netlist, which shifted a pattern through
+all 16 chains, and the floorplan check of the final layout (``make
+check-floorplan-final``) reads the same lengths.
+
+scan_en is timed in no mode. The functional constraints hold it low and the
+shift constraints high by case analysis, and the views do the same, so its
+input delays in those files time nothing and no setup or hold check of the
+block or of its views covers a path from it. Your chip must give it a window
+instead. Counted at the block's pin from the clock edge at the block's port
+registers (Clocks), each change of scan_en must come no earlier than an edge
+of clk or cfg_clk and at least the settle time below before the next edge of
+either clock. A change in the middle of a 10 ns shift cycle meets both. The
+scan enable tree reaches the 13,853 scan flops and 615 clock gate test
+enables, and the figures come from ``make scan-enable-window``, which times
+the final layout in shift with scan_en free, one corner a session, with the
+parasitics of the sign-off run at 1.2 GHz, and stops unless every load of the
+tree ends a timed path:
+
+========== ====== =========== ====================== ========================================================
+Product    Corner Settle time Hold slack at the edge Latest load
+========== ====== =========== ====================== ========================================================
+dse (L)    SS     718.0 ps    +116.5 ps              SE of ``u_datapath.u_ingress.u_gate_pins.u_cell``
+dse (L)    FF     455.4 ps    +71.1 ps               the same
+dse_rect   SS     654.8 ps    +131.3 ps              SE of ``u_datapath.u_line_buffer.u_gate_output.u_cell``
+dse_rect   FF     400.7 ps    +82.9 ps               the same
+========== ====== =========== ====================== ========================================================
+
+The figures are from ``make signoff`` in the record checkouts of release 2.4
+(runs/release_2.4.rst). A positive hold slack means that a change on the
+edge itself is safe.
 
 Spare cells
 -----------
@@ -301,7 +322,7 @@ net and wire it in metal. A spare flop needed on cfg_clk must have its clock
 pin moved to a cfg_clk leaf net, and its D stays low until then, so it holds
 0.
 
-Release 2.0 uses none of them, so all 567 are free. Release 1.2 used the
+Release 2.4 uses none of them, so all 567 are free. Release 1.2 used the
 AO22x1 of cluster 35 on its own layout (Changes in release 1.2).
 
 Line buffer macros
@@ -314,9 +335,9 @@ it the same way or merge in the memory layout when there is one. Its timing
 view is typical only, and the block's constraints derate it by 10% instead of
 5%, so every path through a macro is an estimate. Power and drop take the
 figure that the macro's own view gives on the workload at TT, with nothing
-added. That is about 3.4 mW a macro at 1.2 GHz (3.23 mW internal and
-0.13 mW leakage, from ``make power-breakdown`` on the sign-off run at
-1.2 GHz) and 3.0 mW at 1.0625 GHz. The specification assumes 3 mW a macro.
+added. That is about 3.45 mW a macro at 1.2 GHz (3.23 mW internal, 0.10 mW
+switching and 0.13 mW leakage, from ``make power-breakdown`` on the sign-off
+run at 1.2 GHz) and 3.07 mW at 1.0625 GHz. The specification assumes 3 mW a macro.
 
 Hand-off views
 --------------
@@ -492,68 +513,43 @@ times the layout; the layout tool's own timer chose another register at
 every corner, and on the L read FF setup 3.4 ps below sign-off's.
 
 Up to release 2.1 the views held one functional and one shift file for every
-corner, which referenced the ports to one register chosen at SS. The
-delivered files then gave you less hold margin at TT and FF than the block
-has, and at FF on the L more setup margin (runs/release_2.2.rst has the
-causes and paths). The correlation, worst slack in ps, from ``make
-check-views`` in the working build of release 2.2 (the views of release 2.1
-as delivered, the same file at every corner, and release 2.2's files) beside
-the sign-off run of the same layout at 1.2 GHz:
-
-The L (signoff/dse_1200.toml):
-
-============ =============== ========= ========= ============== ========= =========
-Mode, corner Setup, sign-off 2.1 views 2.2 views Hold, sign-off 2.1 views 2.2 views
-============ =============== ========= ========= ============== ========= =========
-func SS      +21.6           +21.6     +21.6     +9.8           +9.9      +9.8
-func TT      +130.2          +129.4    +130.2    +7.5           +4.8      +7.5
-func FF      +186.4          +188.1    +186.4    +1.2           +0.0      +1.2
-shift SS     +6,454.6        +6,319.9  +6,454.6  +9.8           +9.9      +9.8
-shift TT     +6,593.5        +6,495.5  +6,593.5  +7.5           +4.8      +7.5
-shift FF     +6,668.9        +6,582.0  +6,668.9  +1.2           +0.0      +1.2
-============ =============== ========= ========= ============== ========= =========
-
-The derivative (signoff/dse_rect.toml):
-
-============ =============== ========= ========= ============== ========= =========
-Mode, corner Setup, sign-off 2.1 views 2.2 views Hold, sign-off 2.1 views 2.2 views
-============ =============== ========= ========= ============== ========= =========
-func SS      +28.6           +28.7     +28.6     +7.2           +7.4      +7.2
-func TT      +136.1          +134.2    +136.1    +6.2           +7.5      +6.2
-func FF      +194.9          +192.8    +194.9    +2.1           +2.1      +2.1
-shift SS     +6,382.0        +6,292.6  +6,382.0  +7.2           +7.4      +7.2
-shift TT     +6,534.9        +6,473.6  +6,534.9  +6.2           +7.5      +6.2
-shift FF     +6,616.7        +6,566.0  +6,616.7  +2.1           +2.1      +2.1
-============ =============== ========= ========= ============== ========= =========
-
-With release 2.2's files every worst slack, and each of the 20 worst
-endpoints of either timing, lies within 0.05 ps of sign-off's. The L's hold
-at FF reads +1.2 ps in its views, as at sign-off.
-
-Release 2.3 adds the L's files of the 1.0625 GHz grade. ``make
-check-views`` compares them, and the shift files, with the sign-off run of
-signoff/dse.toml on the same layout, in the same way and with the same
-tolerances as the 1.2 GHz grade's files against signoff/dse_1200.toml.
-Worst slack in ps, views against sign-off at 941 ps (``make check-views``
-in the working build of release 2.3, whose final DEF is the one above):
-
-The L at 1.0625 GHz (signoff/dse.toml):
+corner, which referenced the ports to one register chosen at SS, and gave you
+less hold margin at TT and FF than the block has (runs/release_2.2.rst has
+the causes and paths). ``make check-views`` compares each file with the
+sign-off run of the same layout. Worst slack in ps, views against sign-off,
+from ``make signoff`` in the record checkouts of release 2.4:
 
 ============ =============== ========= ============== =========
-Mode, corner Setup, sign-off 2.3 views Hold, sign-off 2.3 views
+Mode, corner Setup, sign-off Views     Hold, sign-off Views
 ============ =============== ========= ============== =========
-func SS      +80.6           +80.6     +9.8           +9.8
-func TT      +189.2          +189.2    +7.5           +7.5
-func FF      +245.4          +245.4    +1.2           +1.2
-shift SS     +6,454.6        +6,454.6  +9.8           +9.8
-shift TT     +6,593.5        +6,593.5  +7.5           +7.5
-shift FF     +6,668.9        +6,668.9  +1.2           +1.2
+The L at 1.2 GHz (signoff/dse_1200.toml)
+---------------------------------------------------------------
+func SS      +6.3            +6.3      +10.5          +10.5
+func TT      +118.8          +118.8    +7.6           +7.6
+func FF      +177.4          +177.4    +1.5           +1.5
+shift SS     +6,400.3        +6,400.3  +10.5          +10.5
+shift TT     +6,563.7        +6,563.7  +7.6           +7.6
+shift FF     +6,650.1        +6,650.1  +1.5           +1.5
+The L at 1.0625 GHz (signoff/dse.toml), the dse_941_func files
+---------------------------------------------------------------
+func SS      +65.3           +65.3     +10.5          +10.5
+func TT      +177.8          +177.8    +7.6           +7.6
+func FF      +236.4          +236.4    +1.5           +1.5
+dse_rect at 1.2 GHz (signoff/dse_rect.toml)
+---------------------------------------------------------------
+func SS      +9.8            +9.8      +7.0           +7.0
+func TT      +124.3          +124.3    +6.4           +6.4
+func FF      +187.6          +187.6    +2.5           +2.5
+shift SS     +6,367.2        +6,367.2  +7.0           +7.0
+shift TT     +6,526.0        +6,526.0  +6.4           +6.4
+shift FF     +6,608.8        +6,608.8  +2.5           +2.5
 ============ =============== ========= ============== =========
 
-Every worst slack, and each of the 20 worst endpoints of either timing,
-lies within 0.05 ps of sign-off's at 941 ps as well. The 941 ps files name
-the same reference registers as the 833 ps files of their corner, since
-the register nearest the mean clock arrival does not depend on the period.
+The shift files, read against the run at 941 ps, gave the L's shift rows
+again. Every worst slack, and each of the 20 worst endpoints of either
+timing, lies within 0.05 ps of sign-off's. The 941 ps files name the same
+reference registers as the 833 ps files of their corner, since the register
+nearest the mean clock arrival does not depend on the period.
 
 ``make check-views`` fails if a view's worst setup or hold slack lies more
 than 0.5 ps above sign-off's at any mode and corner, or more than 0.5 ps
@@ -586,96 +582,103 @@ delay from the clock pin to the port. Every port is timed from an edge at its
 clock pin. The flat block is timed with the hand-off constraints once as
 signed off and once without their input drivers, as the views are written.
 Each view is timed under a top with propagated clocks, the block's derates
-and 10 fF on each output. Figures are in ps, from the views of release 2.0
-(``make liberty-ports`` in the working build of commit 99171ee), and the
-flat block is timed with the hand-off constraints of the 1.2 GHz grade.
+and 10 fF on each output. Figures are in ps, from the L's views of release
+2.4 (``make liberty-ports`` in its record checkout, which writes this table),
+and the flat block is timed with the hand-off constraints of the 1.2 GHz
+grade.
 
 ================== ====== ============== ============= ============== =============== ======= ==========
 Port               Corner Path and setup Clock latency Flat, sign-off Flat, no driver Liberty Difference
 ================== ====== ============== ============= ============== =============== ======= ==========
-``rr_valid``       SS     100.4          101.9         -1.5           25.6            25.7    0.1
-``rr_tag[0]``      SS     109.3          218.8         -109.5         -82.0           -82.1   -0.1
-``rr_data[0]``     SS     97.8           227.5         -129.7         -102.2          -102.2  0.0
-``rr_data[639]``   SS     101.6          225.5         -123.9         -96.4           -96.5   -0.1
-``wd_ready``       SS     252.1          113.2         138.9          165.4           165.3   -0.1
-``cmd_ready``      SS     299.4          229.6         69.8           96.5            96.6    0.1
-``cmd_flush_ack``  SS     113.0          237.5         -124.5         -97.1           -97.2   -0.1
-``snp_valid``      SS     258.7          235.1         23.6           50.2            51.8    1.6
-``snp_addr[31]``   SS     327.6          235.1         92.5           118.9           119.4   0.5
-``rst_n``          SS     300.9          211.5         89.4           107.0           106.9   -0.1
-``cfg_awvalid``    SS     130.2          231.3         -101.1         -101.0          -101.0  0.0
-``cfg_araddr[11]`` SS     480.4          230.6         249.8          250.2           259.2   9.0
-``cfg_wdata[31]``  SS     103.5          231.4         -127.9         -128.1          -128.1  0.0
-``cfg_rready``     SS     114.2          231.4         -117.2         -117.1          -116.6  0.5
-``cfg_rst_n``      SS     240.8          210.6         30.2           30.0            40.6    10.6
-``wd_valid``       SS                                  497.5          461.3           461.4   0.1
-``wd_tag[0]``      SS                                  543.9          507.6           508.2   0.6
-``wd_data[0]``     SS                                  446.8          410.5           410.8   0.3
-``wd_data[671]``   SS                                  429.9          393.7           394.0   0.3
-``cmd_valid``      SS                                  484.4          448.1           448.6   0.5
-``cmd_addr[31]``   SS                                  546.3          510.0           510.4   0.4
-``cmd_flush``      SS                                  466.9          430.6           431.0   0.4
-``snp_ready``      SS                                  499.2          462.9           463.1   0.2
-``cfg_bvalid``     SS                                  412.2          406.5           406.5   0.0
-``cfg_rdata[31]``  SS                                  431.6          425.8           425.9   0.1
-``cfg_irq``        SS                                  421.0          415.3           415.4   0.1
-``rr_valid``       FF     52.1           59.0          -6.8           2.9             2.8     -0.1
-``rr_tag[0]``      FF     60.0           128.4         -68.3          -58.3           -58.2   0.1
-``rr_data[0]``     FF     54.8           136.0         -81.1          -71.1           -71.1   0.0
-``rr_data[639]``   FF     51.0           134.4         -83.4          -73.3           -73.3   0.0
-``wd_ready``       FF     142.1          67.7          74.4           83.7            83.6    -0.1
-``cmd_ready``      FF     176.5          135.0         41.5           50.9            51.3    0.4
-``cmd_flush_ack``  FF     59.8           138.4         -78.6          -68.8           -68.8   0.0
-``snp_valid``      FF     158.4          136.1         22.4           31.7            31.6    -0.1
-``snp_addr[31]``   FF     192.7          136.1         56.6           65.8            65.7    -0.1
-``rst_n``          FF     175.5          124.0         51.5           56.6            56.6    0.0
-``cfg_awvalid``    FF     71.4           139.2         -67.8          -67.5           -67.5   0.0
-``cfg_araddr[11]`` FF     281.6          138.9         142.7          143.0           149.0   6.0
-``cfg_wdata[31]``  FF     55.6           140.1         -84.5          -84.2           -84.2   0.0
-``cfg_rready``     FF     61.6           139.3         -77.6          -77.7           -77.5   0.2
-``cfg_rst_n``      FF     132.9          126.9         6.0            6.2             6.5     0.3
-``wd_valid``       FF                                  273.0          259.5           259.6   0.1
-``wd_tag[0]``      FF                                  294.8          281.2           281.5   0.3
-``wd_data[0]``     FF                                  248.6          235.0           235.2   0.2
-``wd_data[671]``   FF                                  238.6          225.1           225.3   0.2
-``cmd_valid``      FF                                  280.2          266.6           266.9   0.3
-``cmd_addr[31]``   FF                                  298.1          284.5           284.8   0.3
-``cmd_flush``      FF                                  254.3          240.7           241.0   0.3
-``snp_ready``      FF                                  272.2          258.6           258.7   0.1
-``cfg_bvalid``     FF                                  232.5          229.7           229.8   0.1
-``cfg_rdata[31]``  FF                                  241.4          238.6           238.6   0.0
-``cfg_irq``        FF                                  237.5          234.6           234.7   0.1
+``rr_valid``       SS     122.0          108.7         13.3           17.8            17.8    0.0
+``rr_tag[0]``      SS     101.8          205.6         -103.8         -98.4           -98.5   -0.1
+``rr_data[0]``     SS     119.7          215.5         -95.8          -90.3           -90.3   0.0
+``rr_data[639]``   SS     80.4           203.6         -123.2         -117.7          -117.8  -0.1
+``wd_ready``       SS     377.9          222.7         155.2          153.9           154.5   0.6
+``cmd_ready``      SS     362.8          224.5         138.3          135.2           135.2   0.0
+``cmd_flush_ack``  SS     120.0          223.1         -103.1         -97.7           -97.7   0.0
+``snp_valid``      SS     242.7          263.3         -20.6          -14.5           -11.5   3.0
+``snp_addr[31]``   SS     336.9          263.3         73.6           77.9            80.9    3.0
+``rst_n``          SS     323.1          218.1         105.0          103.7           109.2   5.5
+``cfg_awvalid``    SS     132.1          239.1         -107.0         -107.2          -107.2  0.0
+``cfg_araddr[11]`` SS     516.1          235.3         280.8          281.4           281.4   0.0
+``cfg_wdata[31]``  SS     107.8          240.2         -132.4         -132.5          -132.5  0.0
+``cfg_rready``     SS     114.0          239.1         -125.1         -125.2          -124.9  0.3
+``cfg_rst_n``      SS     224.7          218.1         6.6            5.5             11.8    6.3
+``wd_valid``       SS                                  488.4          475.7           476.3   0.6
+``wd_tag[0]``      SS                                  469.5          456.8           457.4   0.6
+``wd_data[0]``     SS                                  417.1          404.5           404.6   0.1
+``wd_data[671]``   SS                                  415.0          402.3           402.6   0.3
+``cmd_valid``      SS                                  547.2          534.5           535.1   0.6
+``cmd_addr[31]``   SS                                  521.3          508.7           509.4   0.7
+``cmd_flush``      SS                                  456.9          444.2           444.4   0.2
+``snp_ready``      SS                                  514.3          501.7           502.2   0.5
+``cfg_bvalid``     SS                                  417.5          411.7           411.8   0.1
+``cfg_rdata[31]``  SS                                  425.9          420.1           420.2   0.1
+``cfg_irq``        SS                                  430.7          424.9           425.0   0.1
+``rr_valid``       FF     60.3           69.9          -9.6           -7.2            -7.2    0.0
+``rr_tag[0]``      FF     56.1           126.3         -70.2          -67.3           -67.3   0.0
+``rr_data[0]``     FF     63.4           135.5         -72.1          -69.1           -69.1   0.0
+``rr_data[639]``   FF     43.9           125.6         -81.7          -78.8           -78.8   0.0
+``wd_ready``       FF     216.4          134.9         81.5           80.9            80.8    -0.1
+``cmd_ready``      FF     207.6          139.9         67.7           66.6            66.6    0.0
+``cmd_flush_ack``  FF     64.4           136.6         -72.2          -69.6           -69.6   0.0
+``snp_valid``      FF     148.8          159.4         -10.6          -7.6            -6.0    1.6
+``snp_addr[31]``   FF     201.6          159.4         42.1           44.1            45.7    1.6
+``rst_n``          FF     186.5          135.6         50.9           50.3            51.0    0.7
+``cfg_awvalid``    FF     72.2           144.6         -72.4          -72.2           -72.3   -0.1
+``cfg_araddr[11]`` FF     289.6          142.5         147.0          147.3           154.3   7.0
+``cfg_wdata[31]``  FF     57.9           145.8         -87.9          -87.6           -87.7   -0.1
+``cfg_rready``     FF     61.3           144.7         -83.3          -83.4           -83.3   0.1
+``cfg_rst_n``      FF     128.3          131.3         -3.0           -3.3            -2.5    0.8
+``wd_valid``       FF                                  271.1          265.0           265.3   0.3
+``wd_tag[0]``      FF                                  264.4          258.3           258.6   0.3
+``wd_data[0]``     FF                                  236.9          230.8           231.0   0.2
+``wd_data[671]``   FF                                  234.1          228.0           228.2   0.2
+``cmd_valid``      FF                                  320.3          314.2           314.6   0.4
+``cmd_addr[31]``   FF                                  294.5          288.4           288.8   0.4
+``cmd_flush``      FF                                  256.0          250.0           250.1   0.1
+``snp_ready``      FF                                  294.8          288.7           288.9   0.2
+``cfg_bvalid``     FF                                  237.7          234.8           234.9   0.1
+``cfg_rdata[31]``  FF                                  242.3          239.4           239.5   0.1
+``cfg_irq``        FF                                  243.3          240.4           240.4   0.0
 ================== ====== ============== ============= ============== =============== ======= ==========
 
 The columns of the flat block show how the views are built. The path less
 the clock latency gives the requirement, so the latency of the block's trees
 is folded into each arc. The driver that the sign-off puts on every input,
 BUFx4_ASAP7_75t_L, adds to the data path and to the latency of both clocks.
-At SS it moves the requirements of the clk inputs above by 18 to 28 ps and
-those of the cfg_clk inputs by less than 1 ps, and the outputs by 36 ps on
-clk and 6 ps on cfg_clk. Your own drivers take its place. Without it, the
-views equal the flat block within 1 ps on every port with arcs (1,552 at
-each corner), except on these, where the views ask for more:
+At SS it moves the requirements of the clk inputs above by -3.1 to +6.1 ps
+and those of the cfg_clk inputs by less than 1.2 ps, and the outputs by
+12.7 ps on clk and 5.8 ps on cfg_clk. Your own drivers take its place.
+Without it, the views equal the flat block within 1 ps on every port with
+arcs (1,552 at each corner), except on these, where the views ask for more:
 
 ============ ===== ============================================ ================
-Corner       Ports Ports where the view demands more            Largest
+Product and  Ports Ports where the view demands more            Largest
+corner
 ============ ===== ============================================ ================
-SS           19    ``cfg_araddr[11:0]``, cfg_rst_n,             10.6 ps
-                   ``snp_addr[6:5]``, ``snp_addr[3:2]``,        (cfg_rst_n)
-                   snp_valid, ``scan_out[9]``
-FF           16    ``cfg_araddr[11:0]``, ``snp_addr[6:5]``,     6.6 ps
-                   ``snp_addr[3:2]``                            (cfg_araddr[0])
+L, SS        38    ``snp_addr[31:0]``, snp_valid, cfg_rst_n,    10.8 ps
+                   rst_n, ``cfg_awaddr[10:8]``                  (snp_addr[4])
+L, FF        44    ``snp_addr[31:0]``, snp_valid,               7.0 ps
+                   ``cfg_araddr[11:4]``, ``cfg_awaddr[2]``,     (cfg_araddr[11])
+                   ``cfg_wdata[1:0]``
+dse_rect, SS 17    ``cfg_araddr[11:0]``, cfg_rst_n,             10.9 ps
+                   ``snp_addr[4:3]``, snp_valid, wd_ready       (cfg_araddr[7])
+dse_rect, FF 15    ``cfg_araddr[11:0]``, cfg_rst_n,             7.8 ps
+                   ``snp_addr[4:3]``                            (cfg_araddr[7])
 ============ ===== ============================================ ================
 
-On no port does the view ask for more than 0.2 ps less than the flat block.
-Release 1.0's views asked for more on 44 ports at SS (up to 12.6 ps) and 47
-at FF (up to 8.5 ps), and on the layout of commit 3548577 the same ports
-did. Their paths were traced to cells with two inputs on one net, such as an
-OA332x1 of the cfg_araddr decode and an AO331x1 behind snp_valid. The layout
-tool, which writes the views, adds a delay for inputs that switch together
-(9.2 ps on that OA332x1 at SS), and the sign-off timer does not. The views
-are therefore more demanding than the sign-off on those ports, never less.
-This stays open. Views written by openroad from the same DEF, parasitics and
+On no port does the view ask for more than 0.3 ps less than the flat block.
+Release 2.0's L asked for more on 19 ports at SS (up to 10.6 ps) and 16 at FF
+(up to 6.6 ps), and release 1.0's on 44 and 47. Those earlier paths were
+traced to cells with two inputs on one net, such as an OA332x1 of the
+cfg_araddr decode and an AO331x1 behind snp_valid. The layout tool, which
+writes the views, adds a delay for inputs that switch together (9.2 ps on
+that OA332x1 at SS), and the sign-off timer does not. Release 2.4's ports,
+the L's whole snoop address among them, were not traced one by one. The views
+are more demanding than the sign-off on those ports, never less by more than
+0.3 ps. This stays open. Views written by openroad from the same DEF, parasitics and
 constraints fold the late derate into their clock-to-output arcs, and timed
 as above they read every port up to 31 ps off (outputs 28 ps slower at SS),
 so they were not kept.
@@ -683,8 +686,10 @@ so they were not kept.
 The 1.2 GHz grade
 -----------------
 
-Release 2.0 adds a grade with clk at 833 ps (1.2 GHz) and cfg_clk at
-1666 ps. Its functional constraints are constraints/dse_1200_func.sdc, which
+This section records what release 2.0 changed, with release 2.0's figures.
+The current layout's arrivals, slack and power are under Clocks, Port timing
+and Supply. Release 2.0 adds a grade with clk at 833 ps (1.2 GHz) and cfg_clk
+at 1666 ps. Its functional constraints are constraints/dse_1200_func.sdc, which
 sets the core period and the read-return, write-data and scheduler budgets
 and then reads constraints/dse_func.sdc. Read alone, constraints/dse_func.sdc
 gives the 1.0625 GHz grade. The shift constraints, constraints/dse_shift.sdc,
@@ -806,23 +811,23 @@ The rectangular derivative
 
 Release 2.1 adds ``dse_rect``, a derivative for a channel tile that places
 the channel scheduler beside the engine, to its right and over its full
-height, instead of in the L's notch. It is release 2.0's RTL, netlist and
+height, instead of in the L's notch. It is the L's RTL, netlist and
 1.2 GHz constraints (constraints/dse_1200_func.sdc and dse_shift.sdc) in a
 rectangle of the L's area, with a layout of its own: floorplan, pins, grid,
 clock tree and routing. It is signed off at 1.2 GHz only, with
 signoff/dse_rect.toml. The function and the cycle behaviour of every port
-are release 2.0's: the locked bench passes at 833 ps on the RTL and on the
+are the L's: the locked bench passes at 833 ps on the RTL and on the
 derivative's final netlist with a latency of 10 cycles, 2.0 cycles a line and
 128 lines. Build it with ``make PRODUCT=dse_rect layout views``; its files
 are in build/dse_rect.
 
-The figures in this section are from the derivative's record run, ``make
-signoff PRODUCTS=dse_rect SIGNOFF_FLAGS=--record`` in a clean checkout of
-commit 65f386f, whose ``signoff run signoff/dse_rect.toml --record`` gave
-the slack, clock arrivals and drop, and from ``make PRODUCT=dse_rect
-views``, ``check-views``, ``liberty-ports`` and ``power-breakdown`` in the
-working build, whose final DEF equals the record's (SHA-256
-e2657fa0bf8fdb01...; runs/release_2.1.rst).
+The figures in this section are from the derivative's record run of release
+2.4, ``make signoff PRODUCTS=dse_rect SIGNOFF_FLAGS=--record`` in a clean
+checkout of commit d2a96b5, whose ``signoff run signoff/dse_rect.toml
+--record`` gave the slack, clock arrivals and drop, and from ``make
+PRODUCT=dse_rect liberty-ports``, ``power-breakdown``, ``hold-groups`` and
+``view-diff-rect`` in the same checkout (final DEF SHA-256
+38887bf8b52e1867...; runs/release_2.4.rst).
 
 Outline. The die is a rectangle of 254.448 x 127.17 um (4,712 sites by 471
 rows, 32,358.2 um2), the L's area at 2:1. The core lies 1.08 um inside every
@@ -945,7 +950,7 @@ Pin               Direction Layer x         y
 (build/dse/views/dse.lef): the 1,591 pins, their direction and use, the layer
 class of each against its edge, the order along every edge and the supply
 pins on M9 are equal. The outline, the pin positions, the edge of the 80
-command and snoop pins and the obstructions (24,289 shapes against 32,194)
+command and snoop pins and the obstructions (28,513 shapes against 33,314)
 differ, as expected.
 
 Supply. The M8 and M9 mesh keeps the L's pitches, and the bumps keep release
@@ -955,72 +960,72 @@ bumps a rail. Footprints are 16 um squares clipped to the rectangle, so the
 top row's pads cover y = 116.8 to 127.17 um and feed the straps over the
 macro row, which lies under the rows at 99.8 and 124.8 um. Sign-off fed each
 rail at the 75 points of signoff/dse_rect_power.toml and read 0.48% of drop
-on VDD and 0.46% on VSS, against 2%.
+on VDD and 0.47% on VSS, against 2%.
 
 Clocks. The clocks and budgets are those of the 1.2 GHz grade (clk 833 ps,
-cfg_clk 1666 ps). The sign-off clock check gives these arrivals at the 2,970
-port registers on clk and the 129 on cfg_clk, in ps; the farthest register
-on clk is ``u_datapath.u_line_buffer.g_macro[6].address[0]``, late of the
-mean, at every corner:
+cfg_clk 1666 ps). The sign-off clock check gives these arrivals at the 2,973
+port registers on clk and the 130 on cfg_clk, in ps; the farthest register
+on clk is a stale flag of the sequencer, clocked late of the mean on
+purpose (Port timing), at every corner:
 
 ======= ====== ============ ============== =======
 Clock   Corner Mean arrival Port register  Bar
                             skew
 ======= ====== ============ ============== =======
-clk     SS     212.4        29.6           41.65
-clk     TT     156.7        23.8           41.65
-clk     FF     125.9        21.4           41.65
-cfg_clk SS     221.8        1.4            83.3
-cfg_clk TT     163.2        2.0            83.3
-cfg_clk FF     129.4        2.7            83.3
+clk     SS     228.7        37.5           41.65
+clk     TT     168.4        25.3           41.65
+clk     FF     134.9        19.0           41.65
+cfg_clk SS     235.0        3.0            83.3
+cfg_clk TT     173.6        2.5            83.3
+cfg_clk FF     138.1        2.9            83.3
 ======= ====== ============ ============== =======
 
-The mean arrival at SS is 45 ps earlier than the L's (257.0 ps): from the
+The mean arrival at SS is 20 ps earlier than the L's (249.0 ps): from the
 clock pins at the middle of the bottom edge the farthest register lies about
 255 um away along the rows and columns, against about 290 um in the L.
 Balance the chip's clocks to these latencies.
 
-Timing. Worst slack in functional mode, in ps: setup +28.6 at SS, +136.1 at
-TT and +194.9 at FF (snp_addr[0] to the sequencer's cmd_valid register, as
-on the L); hold +7.2 at SS and +6.2 at TT (rr_data[573] to its ingress
-register) and +2.1 at FF (a macro's write-data register to its wd_in pin).
-Shift: setup +6.38 ns at SS. The timing views read hold at FF of +2.1 ps
-with their netlist and parasitics (the L's views: 0.0 ps up to release 2.1,
-+1.2 ps since release 2.2, as at sign-off). Against the
-block's own port timing (``make PRODUCT=dse_rect liberty-ports``) the views
-are stricter on 20 ports at SS, by up to 12.5 ps, and 17 at FF, by up to
-9.6 ps (the configuration address, rst_n and seven snoop address bits), and
-looser by at most 0.3 ps.
+Timing. Worst slack in functional mode, in ps: setup +9.8 at SS, +124.3 at
+TT and +187.6 at FF (snp_addr[0] to the sequencer's cmd_valid register, as
+on the L); hold +7.0 at SS and +6.4 at TT (a read-return input to its
+ingress register) and +2.5 at FF. Shift: setup +6.37 ns at SS. The timing
+views read hold at FF of +2.5 ps with their netlist and parasitics, as at
+sign-off. Against the block's own port timing (``make PRODUCT=dse_rect
+liberty-ports``) the views are stricter on 17 ports at SS, by up to 10.9 ps,
+and 15 at FF, by up to 7.8 ps (the configuration address, cfg_rst_n and two
+snoop address bits, and at SS snp_valid and wd_ready), and looser by at most
+0.2 ps.
 
 Power. On the workload at TT at 1.2 GHz, by group, in mW, from ``make
-PRODUCT=dse_rect power-breakdown`` on the derivative's sign-off run, beside
-release 2.0's L at 1.2 GHz:
+power-breakdown`` on each product's sign-off run at 1.2 GHz in the record
+checkouts:
 
 ============================== ============= ============= ==========
-Group                          2.0 L         2.1 dse_rect  Change
+Group                          2.4 L         2.4 dse_rect  Change
 ============================== ============= ============= ==========
-Macros                         33.61         33.58         -0.1%
-Flops                          17.82         17.57         -1.4%
-Clock tree buffers             6.69          6.72          +0.4%
-Clock gates                    0.98          0.87          -11%
-Hold buffers                   0.45          0.39          -13%
-Repair buffers                 3.55          3.08          -13%
-Inverters                      4.30          4.65          +8.1%
-Data-path logic                6.60          6.62          +0.3%
-All                            73.98         73.49         -0.7%
-Energy a line                  123.25 pJ     122.43 pJ     -0.7%
+Macros                         34.50         34.06         -1.3%
+Flops                          17.69         17.69         0.0%
+Clock tree buffers             7.05          7.17          +1.7%
+Clock gates                    0.96          0.96          0.0%
+Hold buffers                   0.34          0.57          +68%
+Repair buffers                 3.67          3.15          -14%
+Inverters                      4.17          4.62          +11%
+Data-path logic                6.72          6.90          +2.7%
+All                            75.10         75.12         +0.0%
+Energy a line                  125.12 pJ     125.15 pJ     +0.0%
 ============================== ============= ============= ==========
 
-Only the inverters rise by more than 2%. The inverters on the 670
-output-beat flops' QN switch 0.714 mW against 0.212 mW on the L
-(``scripts/qn_inverter_power.py``): the output beats capture the macros'
-read data and so sit under the macro row, at a median y of 76 um (the L: 29
-um), and drive the write-data pins at the bottom edge across the band.
+The inverters on flops' QN take 3.58 mW on dse_rect against 2.91 mW on the
+L. In release 2.1 most of that difference lay in the inverters behind the
+670 output-beat flops, which capture the macros' read data and so sit under
+the macro row, far from the write-data pins at the bottom edge
+(runs/release_2.1.rst); this release did not measure them by unit. The
+hold buffers follow their count (Timing and What differs).
 
-What differs from release 2.0 for the chip:
+What differs from the L for the chip, both of release 2.4:
 
 =================== ===========================================================
-Item                dse_rect against release 2.0's L
+Item                dse_rect against the L
 =================== ===========================================================
 Outline             a 254.448 x 127.17 um rectangle, against the L in a
                     293.76 x 146.88 um box; the same area
@@ -1030,14 +1035,16 @@ Pins                the same 1,591 pins; command and snoop pins on the right
                     positions
 Macros              one row of five mirrored pairs along the top edge
 Bumps               release 2.0's grid clipped to the rectangle, 25 a rail
-Clock latency       clk 212, 157 and 126 ps at SS, TT and FF, against 257,
-                    188 and 151 ps
-Views               all new: GDS, LEF, netlist, SPEF, Liberty SS, TT, FF, SDC
-                    func and shift (the 1.2 GHz grade's)
-Hold buffers        1,634 against 1,530, with a routed hold pad of 3 ps
-                    against 2 ps
-SLVT                3.5% of the placed cells, against 9.5%
-Utilization         53.1% over the core rectangle (own check), against 53.4%
+Clock latency       clk 229, 168 and 135 ps at SS, TT and FF, against 249,
+                    187 and 153 ps
+Views               all its own: GDS, LEF, netlist, SPEF, Liberty SS, TT, FF,
+                    SDC func and shift (the 1.2 GHz grade's)
+Hold buffers        2,387 against 1,279, with a routed hold pad of 3 ps
+                    against 2 ps; 2,387 misses the 2,000 of the target, since
+                    the read-return registers' early branch found no buffer
+                    within its limit and leads the mean by 4.3 ps
+SLVT                10.0% of the placed cells, against 6.1%
+Utilization         53.4% over the core rectangle (own check), against 53.4%
                     over the core L
 =================== ===========================================================
 

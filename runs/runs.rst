@@ -48,4 +48,9 @@ b028105    routed       +14.8 f   0.0 f     -5.6 f   0        0          56283 1
 65f386f    rect release +28.6     0.0       +2.1     0        0          56210 16760    release_2.1.rst
 2f23827    release      +21.6     0.0       +1.2     0        0          56673 16771    release_2.2.rst
 2f23827    rect release +28.6     0.0       +2.1     0        0          56210 16760    release_2.2.rst
+ac30e12    routed       -38.9     -2388.0   +2.1 f   0        0          56705 16756    release_2.4.rst
+ac30e12    rect routed  -12.7     -184.0    +2.5     0        0          57296 16829    release_2.4.rst
+996f299    routed       +4.5 f    0.0 f     +2.2 f   0        0          56969 16779    release_2.4.rst
+d2a96b5    release      +6.3      0.0       +1.5     0        0          56961 16778    release_2.4.rst
+d2a96b5    rect release +9.8      0.0       +2.5     0        0          57287 16851    release_2.4.rst
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================
