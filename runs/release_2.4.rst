@@ -251,16 +251,59 @@ Final DEF SHA-256, equal in the record checkouts and the working builds:
 * the L: fc54631af8614bd466f803c8b0d55da6c63b5f7a163ff86d9515965c443b6bae
 * dse_rect: 38887bf8b52e18678507136437b998cf02de29e97a8cc77be51b9e4dc7322e78
 
+Mutant draws
+------------
+
+Each draw is ``signoff run signoff/dse_1200.toml --only
+design,bench,mutants`` with ``--seed 2`` and ``--seed 3`` on commit
+a919fbe, whose RTL and bench are release 2.4's, in the working build
+(build/signoff/mut_s2 and mut_s3, mutants/mutants.csv); the default draw
+is part of every record and release run:
+
+=========== ================ ==================== ================================= ========
+Draw        All modules      Control logic        Replaced                          Verdict
+=========== ================ ==================== ================================= ========
+seed 2      30 of 30 caught  19 of 20, 1 survives 1 proved equivalent               PASS
+seed 3      30 of 30 caught  18 of 20, 2 survive  2 set aside                       PASS
+=========== ================ ==================== ================================= ========
+
+The check took 275 and 270 s. The draws and their survivors are those of
+release 2.3 (runs/release_2.3.rst, Mutant draws): seed 2 leaves
+``u_datapath.g_lane[2].u_decode.stage2_valid`` stuck at 1, seed 3
+``g_lane[1]``'s stage2_valid stuck at 1 and its stage3_valid reset to 1.
+Each is a planted fault of the faults check, killed by the decode lane's
+own bench.
+
 Release runs
 ------------
 
-The release runs at commit 773bcbd had not ended when this record was
-written.
+Release 2.4 is commit 773bcbd. ``make signoff`` ran in two clean checkouts
+of that commit with an empty build/ and HOME, side by side on a freshly set
+up machine: ``make signoff PRODUCTS=dse`` (116 minutes) and ``make signoff
+PRODUCTS=dse_rect`` (77 minutes, started eight minutes later). Both ended
+with status 0::
+
+    SIGNOFF PASS dse_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dse_rect: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+runs/signoff_2.4.txt holds the check lines of the three runs. The faults
+check passed 7 of 7 in each, and the record check found each run's main
+figures within 2% of those that the record runs left in runs/signoff.csv. Each final DEF
+came out byte for byte as in the record runs (the SHA-256 sums above), and
+every figure of the tables above came out the same: setup at SS +6.3 ps
+on the L at 833 ps, +65.3 ps at 941 ps and +9.8 ps on dse_rect, hold at FF
++1.5 and +2.5 ps. Of the own checks: scan shift 32 of 32 in each, the
+four-state check 12 of 12, the floorplan check of each final layout, every
+view read back and held to plain SDC, the 12 figures of each view
+correlation within 0.05 ps of its sign-off run, the scan enable window as
+in its table above, and the final-netlist equivalence 2,551 of 2,551
+compare points on each product.
 
 Not run
 -------
 
-* The mutant draws with seeds 2 and 3 on release 2.4's RTL.
+* Mutant draws under seeds other than the default, 2 and 3.
 * A further layout of dse_rect for its hold buffer count.
 * The make targets of release 1.2's metal change, which run at commit
   c319f29.

@@ -53,4 +53,6 @@ ac30e12    rect routed  -12.7     -184.0    +2.5     0        0          57296 1
 996f299    routed       +4.5 f    0.0 f     +2.2 f   0        0          56969 16779    release_2.4.rst
 d2a96b5    release      +6.3      0.0       +1.5     0        0          56961 16778    release_2.4.rst
 d2a96b5    rect release +9.8      0.0       +2.5     0        0          57287 16851    release_2.4.rst
+773bcbd    release      +6.3      0.0       +1.5     0        0          56961 16778    release_2.4.rst
+773bcbd    rect release +9.8      0.0       +2.5     0        0          57287 16851    release_2.4.rst
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================

@@ -90,8 +90,13 @@ passed every own check, the scan enable window and both products' view
 correlations among them. The release commit, 773bcbd, brings their figures
 into `runs/signoff.csv` and the layout pictures into runs/layout/, and
 changes no input of either layout; the commits after it change documents
-only. The release runs at commit 773bcbd are in runs/release_2.4.rst
-(Release runs).
+only. The release runs, `make signoff PRODUCTS=dse` and `make signoff
+PRODUCTS=dse_rect` in two clean checkouts of commit 773bcbd with an empty
+build/ and HOME, ended `SIGNOFF PASS dse_1200: 30 passed`, `SIGNOFF PASS dse:
+30 passed` and `SIGNOFF PASS dse_rect: 30 passed` (frozen, antenna, rebuilt
+and levels not applicable), with every own check passed, the same final
+DEFs and the same figures (runs/release_2.4.rst, Release runs; check lines
+in runs/signoff_2.4.txt).
 
 * **A write on the first edge of a configuration reset.** A CONTROL or
   IRQ_STATUS write whose transfer completes on the first cfg_clk edge that
@@ -190,9 +195,10 @@ Closed:
   holds the output.
 * The hand-off constraints by grade, mode and corner in plain SDC,
   correlated with sign-off on both products and at both grades on the L.
-* The mutant draws with the sign-off default and seeds 2 and 3 of release
-  2.3: every survivor is killed by the decode lane's own bench, shown by
-  the faults check of every sign-off run (runs/release_2.3.rst).
+* The mutant draws with the sign-off default and seeds 2 and 3, on release
+  2.3's RTL and again on release 2.4's: every survivor is killed by the
+  decode lane's own bench, shown by the faults check of every sign-off run
+  (runs/release_2.3.rst, runs/release_2.4.rst).
 * The project's own checks on both products: scan shift through all 16
   chains, the four-state reset check, the floorplan check on the placed and
   the final layouts (outline, utilization over the core, SLVT share, pins by
@@ -258,8 +264,9 @@ Open and known weaknesses:
   script, and no view carries it, so your chip's timing must hold it.
 * The three mutant survivors of the seed 2 and 3 draws (a decode lane's
   stage valid stuck at 1 or reset to 1) are killed at the lane's ports by
-  its own bench, not at the block's. The seed draws were not run again on
-  release 2.4's RTL, and draws under other seeds were not run.
+  its own bench, not at the block's. The seed 2 and 3 draws on release
+  2.4's RTL left the same survivors (runs/release_2.4.rst, Mutant draws);
+  draws under other seeds were not run.
 * Two lanes were estimated, not built (runs/synthesis_lanes.rst).
 * The make targets of release 1.2's metal change (`make start-1.1`, `eco-*`)
   were not run since release 1.2; they run at commit c319f29, from which
