@@ -55,6 +55,14 @@ patch = "tests/faults/old_line_step.patch"
 command = "tests/run_directed.sh clear_on_count"
 says = "FAIL counters cleared with BASE_LINE moving"
 
+# A core reset empties the line buffer, so the beats that wait after it
+# leave as written
+[[fault]]
+name = "queue_head_no_reset"
+patch = "tests/faults/queue_head_no_reset.patch"
+command = "tests/run_directed.sh core_reset_buffer"
+says = "differs from the rebuilt beat"
+
 # The macro model drops its read data on an edge with ce_in low, as the
 # kit's model does
 [[fault]]

@@ -1,4 +1,4 @@
-// Configuration reset and counter clear tests
+// Configuration reset, counter clear and core reset tests
 
 `timescale 1ps/1fs
 
@@ -114,6 +114,21 @@ module directed_tb;
     bit snoop_pending = 0;
     logic [31:0] snoop_line = '0;
 
+    // Write port stall, from stall_from up to stall_until
+    longint stall_from = NEVER;
+    longint stall_until = NEVER;
+
+    // Write-data scoreboard
+    // Each read command names the line of its tag, each write-data beat is
+    // compared with the rebuilt beat of that line, and each write command
+    // takes the two beats held for its tag. A flush forgets all three.
+    logic [31:0] tag_line [logic [7:0]];
+    logic [671:0] held_beat [logic [8:0]];
+    longint beats_taken = 0;
+    longint beats_returned = 0;
+    longint writes_taken = 0;
+    logic [31:0] lines_expected = '0;
+
     // Drive both clocks from one loop, so that every cfg_clk edge is a clk edge
     initial begin
         forever begin
@@ -167,6 +182,8 @@ module directed_tb;
         cmd_flush_ack = cmd_flush;
         if (cmd_flush) begin
             returns.delete();
+            tag_line.delete();
+            held_beat.delete();
         end
 
         // Offer the armed snoop until taken
@@ -190,6 +207,7 @@ module directed_tb;
         // Note the command taken on the next edge
         if (cmd_valid && cmd_ready) begin
             if (!cmd_write) begin
+                tag_line[cmd_tag] = cmd_addr;
                 returns.push_back('{due: cycle + 1 + RETURN_LATENCY, tag: {cmd_tag, 1'b0}, line: cmd_addr});
                 returns.push_back('{due: cycle + 2 + RETURN_LATENCY, tag: {cmd_tag, 1'b1}, line: cmd_addr});
                 if (snoop_armed && cmd_addr == snoop_line) begin
@@ -197,8 +215,11 @@ module directed_tb;
                     snoop_pending = 1;
                 end
             end
-            else if (hold_active && cmd_addr == hold_line) begin
-                held_transfer_edge = cycle + 1;
+            else begin
+                take_write_command();
+                if (hold_active && cmd_addr == hold_line) begin
+                    held_transfer_edge = cycle + 1;
+                end
             end
         end
 
@@ -208,13 +229,55 @@ module directed_tb;
             rr_tag = returns[0].tag;
             rr_data = beat_data(returns[0].line, returns[0].tag[0]);
             void'(returns.pop_front());
+            beats_returned++;
         end
         else begin
             rr_valid = 1'b0;
         end
 
-        wd_ready = 1'b1;
+        // Take the offered beat unless the port is stalled
+        wd_ready = !(cycle >= stall_from && cycle < stall_until);
+        if (wd_valid && wd_ready) begin
+            take_beat();
+        end
     end
+
+    // Compare a transferred write-data beat with the rebuilt beat of its line
+    function automatic void take_beat();
+        dse_tb_pkg::outcomes_t outcomes;
+        logic [671:0] expected;
+        beats_taken++;
+        if (!tag_line.exists(wd_tag[8:1])) begin
+            failed++;
+            $display("FAIL write-data beat with tag 0x%03h, of no line read since the last flush", wd_tag);
+            return;
+        end
+        expected = dse_tb_pkg::codec::rebuild_beat(beat_data(tag_line[wd_tag[8:1]], wd_tag[0]), FAILED_DEVICE, outcomes);
+        if (wd_data !== expected) begin
+            failed++;
+            $display("FAIL write-data beat with tag 0x%03h (line 0x%0h, beat %0d) differs from the rebuilt beat",
+                     wd_tag, tag_line[wd_tag[8:1]], wd_tag[0]);
+        end
+        held_beat[wd_tag] = wd_data;
+    endfunction
+
+    // Check that a write command finds both beats of its line held
+    function automatic void take_write_command();
+        writes_taken++;
+        if (!tag_line.exists(cmd_tag) || tag_line[cmd_tag] != cmd_addr) begin
+            failed++;
+            $display("FAIL write command of line 0x%0h with tag 0x%02h, not the line read with that tag", cmd_addr, cmd_tag);
+        end
+        for (int beat = 0; beat < 2; beat++) begin
+            if (!held_beat.exists({cmd_tag, 1'(beat)})) begin
+                failed++;
+                $display("FAIL write command of line 0x%0h with beat %0d not transferred", cmd_addr, beat);
+            end
+            else begin
+                held_beat.delete({cmd_tag, 1'(beat)});
+            end
+        end
+    endfunction
 
     // Stop a hung test
     always @(posedge clk) begin
@@ -236,9 +299,14 @@ module directed_tb;
     endfunction
 
     // Print the summary and stop
+    // The calling process waits here, so that no check runs after the summary.
     task automatic finish_run();
+        $display("%0d write-data beats and %0d write commands compared", beats_taken, writes_taken);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
+        forever begin
+            @(posedge clk);
+        end
     endtask
 
     // Name a register
@@ -827,8 +895,100 @@ module directed_tb;
         end
     endtask
 
+    // Hold rst_n low for three cycles with the engine idle, and wait for the flush
+    task automatic core_reset();
+        longint limit;
+        $display("[%0d] core reset", cycle);
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        rst_n = 1'b0;
+        repeat (3) begin
+            @(posedge clk);
+        end
+        #(DRIVE_DELAY);
+        rst_n = 1'b1;
+        limit = cycle + 200;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        while (cmd_flush && cycle < limit) begin
+            @(posedge clk);
+            #(DRIVE_DELAY);
+        end
+        check(!cmd_flush, "flush still pending 200 cycles after a core reset");
+    endtask
+
+    // Copy a range of lines with the write port stalled from the START write on
+    // A copy of 64 lines returns its 128 beats within 200 cycles, and all but
+    // the one in the output stage wait in the line buffer.
+    task automatic stalled_copy(input logic [31:0] first, input logic [31:0] last, input int stall,
+                                input bit reset_in_stall);
+        longint returned_before;
+        longint taken_before;
+        longint writes_before;
+        longint waiting;
+        string note;
+        note = "";
+        if (reset_in_stall) begin
+            note = ", core reset in the stall";
+        end
+        $display("[%0d] copy of lines 0x%0h to 0x%0h, write port stalled for %0d cycles%s", cycle, first, last - 1,
+                 stall, note);
+        register_write(FAILED, FAILED_DEVICE);
+        register_write(START_LINE, first);
+        register_write(END_LINE, last);
+        returned_before = beats_returned;
+        taken_before = beats_taken;
+        writes_before = writes_taken;
+        stall_from = cycle;
+        stall_until = cycle + longint'(stall);
+        register_write(CONTROL, DO_START);
+        while (cycle < stall_until - 2) begin
+            @(posedge clk);
+        end
+
+        // Count the beats that wait for the write port
+        #(DRIVE_DELAY);
+        waiting = (beats_returned - returned_before) - (beats_taken - taken_before);
+        $display("[%0d] %0d beats returned and not transferred at the end of the stall", cycle, waiting);
+        check(waiting >= 64, $sformatf("only %0d beats waiting at the end of the stall, expected 64 or more", waiting));
+        if (reset_in_stall) begin
+            stall_until = NEVER;
+            core_reset();
+            stall_until = cycle;
+            register_write(IRQ_STATUS, 32'h7);
+            return;
+        end
+        wait_idle();
+        check(writes_taken - writes_before == 64'(last - first),
+              $sformatf("%0d write commands in a copy of %0d lines", writes_taken - writes_before, last - first));
+        check(beats_taken - taken_before == 64'(2 * (last - first)),
+              $sformatf("%0d write-data beats in a copy of %0d lines", beats_taken - taken_before, last - first));
+        expect_register(LINES_DONE, lines_expected + last - first, "copy with the write port stalled");
+        lines_expected += last - first;
+        register_write(IRQ_STATUS, 32'h7);
+    endtask
+
+    // Copy with the write port stalled after a core reset
+    // The first copy leaves the line buffer empty with its read pointer moved
+    // past the beats that waited. A core reset then empties the buffer, and
+    // the next copy's waiting beats must leave as written, each compared with
+    // its rebuilt beat at the write-data port. The same follows a reset taken
+    // while beats wait.
+    task automatic test_core_reset_buffer();
+        power_up();
+        stalled_copy(32'h2000, 32'h2040, 200, 0);
+        core_reset();
+        lines_expected = '0;
+        stalled_copy(32'h3000, 32'h3040, 200, 0);
+        stalled_copy(32'h4010, 32'h4050, 200, 1);
+        lines_expected = '0;
+        stalled_copy(32'h5020, 32'h5060, 200, 0);
+        check(held_beat.size() == 0, $sformatf("%0d write-data beats held with no write command", held_beat.size()));
+    endtask
+
     // Run the named test
     initial begin
+        dse_tb_pkg::codec::field_init();
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "";
         end
@@ -838,6 +998,7 @@ module directed_tb;
             "cfg_reset_before": test_reset_commands(1);
             "cfg_reset_idle": test_reset_idle();
             "clear_on_count": test_clear_on_count();
+            "core_reset_buffer": test_core_reset_buffer();
             default: check(0, $sformatf("unknown test '%s'", test_name));
         endcase
         finish_run();

@@ -13,7 +13,7 @@ if [ "$rtl_root" = "$root" ]; then
 else
     work="${BUILD_DIR:-$root/build/directed-$(basename "$rtl_root")}"
 fi
-all_tests=(cfg_reset_write cfg_reset_before cfg_reset_idle clear_on_count)
+all_tests=(cfg_reset_write cfg_reset_before cfg_reset_idle clear_on_count core_reset_buffer)
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
     tests=("${all_tests[@]}")
@@ -39,7 +39,7 @@ sources=()
 for file in "${design[@]}"; do
     sources+=("$rtl_root/$file")
 done
-sources+=("$root/tb/models/fakeram_256x64.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "$root/tests/directed_tb.sv")
+sources+=("$root/tb/models/fakeram_256x64.sv" "$root/tb/models/ICGx1_ASAP7_75t_L.sv" "$root/tb/dse_tb_pkg.sv" "$root/tests/directed_tb.sv")
 for file in "${sources[@]}"; do
     if [ ! -f "$file" ]; then
         echo "FAIL: $file missing"
