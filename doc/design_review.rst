@@ -483,3 +483,40 @@ these documents said. Both products were laid out again with the mended RTL.
        macro model test asserts that the word read before is gone.
      - tests/sram_model_tb.sv in ``make test``; the planted fault
        model_holds_output
+
+Review of the line buffer across a core reset
+---------------------------------------------
+
+Release 2.5 adds a test and changes no RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 16
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - No test checked the write data of beats that wait in the line buffer
+       after a core reset. With the reset of the buffer's read pointer
+       (queue_head in dse_line_buffer) removed, every test passed: in the
+       locked bench's runs, the copies that stall the write port after a
+       core reset that followed waiting beats are all cut off by a later
+       reset, and the bench then checks only the counters and status.
+       Without that reset the first beat that waits
+       after the reset is read from the old head entry, so a stale address
+       and stale data leave the write-data port, the beat that waited is
+       lost, and its line's write command is never offered.
+     - serious
+     - No change to the design. tests/directed_tb.sv compares every
+       transferred write-data beat with the reference codec's rebuild of
+       its line, and checks that every write command finds both beats of
+       its tag transferred. Its test core_reset_buffer stalls the write
+       port over copies of 64 lines, so that 127 beats wait and the read
+       pointer ends away from entry 0, then copies with the port stalled
+       after a core reset of the idle engine and after a core reset with
+       127 beats waiting.
+     - ``core_reset_buffer`` of tests/directed_tb.sv in ``make test``; the
+       planted fault queue_head_no_reset

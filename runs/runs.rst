@@ -55,4 +55,6 @@ d2a96b5    release      +6.3      0.0       +1.5     0        0          56961 1
 d2a96b5    rect release +9.8      0.0       +2.5     0        0          57287 16851    release_2.4.rst
 773bcbd    release      +6.3      0.0       +1.5     0        0          56961 16778    release_2.4.rst
 773bcbd    rect release +9.8      0.0       +2.5     0        0          57287 16851    release_2.4.rst
+00aca16    release      +6.3      0.0       +1.5     0        0          56961 16778    release_2.5.rst
+00aca16    rect release +9.8      0.0       +2.5     0        0          57287 16851    release_2.5.rst
 ========== ============ ========= ========= ======== ======== ========== ===== ======== ====================

@@ -21,12 +21,16 @@ own built to the 1.2 GHz grade's constraints:
   abuts the engine's right edge, signed off at 1.2 GHz
   (signoff/dse_rect.toml).
 
-Release 2.4 is the current release. It mends two faults of the RTL, a
+Release 2.5 is the current release. It adds a test of the write data that
+leaves the line buffer after a core reset, and the planted fault that the
+test must fail, and changes no RTL, constraint, flow or limit: both
+products are release 2.4's layouts, built again from a clean checkout and
+signed off at every grade. Release 2.4 mended two faults of the RTL, a
 CONTROL or IRQ_STATUS write lost on the first edge of a configuration reset
-and a line counted apart from its codewords, leaves random data on the
-macro model's output after an idle edge, and states that scan_en is timed
-in no mode, with the window that the chip must give it. Both products were
-laid out again with the mended RTL and signed off at every grade.
+and a line counted apart from its codewords, left random data on the macro
+model's output after an idle edge, stated that scan_en is timed in no
+mode, with the window that the chip must give it, and laid both products
+out again.
 
 ![Routed dse, the L, signal wires on M2 to M7](runs/layout/dse.png)
 
@@ -46,7 +50,10 @@ applicable, recorded in `runs/signoff.csv`. Rows marked *own* come from the
 project's own checks in the same checkouts (`make signoff` runs them, and
 `make hold-groups` ran after it), and *bench* rows from the testbench's
 FIGURE lines in the same runs. The release runs at the release commit gave
-the same figures (Release 2.4 below).
+the same figures (Release 2.4 below). Release 2.5's release runs at
+commit 00aca16 rebuilt the same final DEFs and gave the same sign-off
+figures of setup, hold, port register skew, IR drop and power (Release 2.5
+below); `make hold-groups` was not run on them.
 
 | Target | Limit, 1.2 GHz / 1.0625 GHz | L at 833 ps | L at 941 ps | dse_rect at 833 ps |
 |---|---|---|---|---|
@@ -79,6 +86,35 @@ Energy a line is the power times two cycles, since the block takes a line
 every two cycles on the workload. Cell area and instances leave out the
 spare cells and their ties (72.6 um2 on the L, 68.0 um2 on the derivative,
 from the final stage of each layout), which the sign-off figures count.
+
+## Release 2.5
+
+Release 2.5 is commit 00aca16, which changes tests/directed_tb.sv,
+tests/run_directed.sh and the planted faults; the commits after it change
+documents only. The release runs, `make signoff PRODUCTS=dse` and `make
+signoff PRODUCTS=dse_rect` in two clean checkouts of commit 00aca16 with an
+empty build/ and HOME, one after the other, ended `SIGNOFF PASS dse_1200: 30
+passed`, `SIGNOFF PASS dse: 30 passed` and `SIGNOFF PASS dse_rect: 30
+passed` (frozen, antenna, rebuilt and levels not applicable), with the
+faults check 8 of 8 in each, every own check passed, the final DEFs of
+release 2.4 byte for byte, and release 2.4's sign-off figures of setup,
+hold, port register skew, IR drop and power (runs/release_2.5.rst, Release runs; check lines in runs/signoff_2.5.txt).
+
+* **The line buffer across a core reset.** tests/directed_tb.sv now
+  compares every write-data beat with the reference codec's rebuild of its
+  line, and checks that every write command finds both beats of its tag
+  transferred since the last flush. Its new test `core_reset_buffer` stalls
+  the write port over copies of 64 lines, so that 127 beats wait in the
+  line buffer and its read pointer moves away from entry 0, then copies
+  with the port stalled after a core reset of the idle engine and after a
+  core reset with 127 beats waiting. It passes on this RTL (17 checks, 384
+  beats and 192 write commands compared). With the reset of the buffer's
+  read pointer (`queue_head` in dse_line_buffer) removed, which every
+  other test passes, it fails: "FAIL write-data beat with tag 0x100 (line
+  0x3000, beat 0) differs from the rebuilt beat" and "FAIL copy still busy
+  after 200 STATUS reads". That mutation is the planted fault
+  queue_head_no_reset of every sign-off configuration
+  (runs/release_2.5.rst).
 
 ## Release 2.4
 
@@ -167,6 +203,7 @@ c319f29 and was not run.
 
 | Release | Commit | What it brought | Record |
 |---|---|---|---|
+| 2.4 | 773bcbd | two RTL mends (a command on a configuration reset's first edge, a line counted with its codewords), the macro model's idle output, scan_en's window, both products laid out again | runs/release_2.4.rst |
 | 2.3 | 1840994 | the L's constraints views of the 1.0625 GHz grade in plain SDC, correlated with sign-off at 941 ps; the mutant survivors of seeds 2 and 3 planted as faults | runs/release_2.3.rst |
 | 2.2 | 2f23827 | the hand-off constraints of both products re-issued, one file a mode and corner, correlated with sign-off | runs/release_2.2.rst |
 | 2.1 | f76344e | the rectangular derivative dse_rect | runs/release_2.1.rst |
@@ -178,16 +215,22 @@ c319f29 and was not run.
 Closed:
 
 * Specification, review tables (the first review, the 1.2 GHz grade's, the
-  rectangular derivative's, the mutant survivors' and release 2.4's), the
+  rectangular derivative's, the mutant survivors', release 2.4's and the
+  line buffer's across a core reset), the
   reference model, the two protocol models (`make model`), RTL and testbench
   at full size with four lanes.
 * Both products laid out again with release 2.4's RTL and signed off at
   every grade: the L at 1.2 GHz and 1.0625 GHz, dse_rect at 1.2 GHz, in func
-  and shift (runs/release_2.4.rst).
+  and shift (runs/release_2.4.rst), and signed off again at release 2.5's
+  commit with the same layouts (runs/release_2.5.rst).
 * A CONTROL or IRQ_STATUS write on the first edge of a configuration reset
   acts once, and a line is counted with its codewords: tests/directed_tb.sv
   in `make test` passes, fails on release 2.3's RTL, and fails on each old
   RTL planted as a fault in every sign-off run.
+* Beats that wait in the line buffer after a core reset leave as written:
+  `core_reset_buffer` of tests/directed_tb.sv in `make test` compares
+  every write-data beat with its line's rebuilt beat, and fails on the
+  planted fault queue_head_no_reset in every sign-off run.
 * scan_en: timed in no mode, with the window that the chip must give it
   measured on both final layouts (doc/integration.rst, Scan).
 * The macro model leaves random data on its output after an idle edge, as
@@ -260,6 +303,11 @@ Open and known weaknesses:
   ABORT alone on that edge, a configuration reset during a running copy,
   byte strobes on CONTROL, or the exact clk edge on which the IRQ_STATUS
   clear acts.
+* Of the line buffer's resets, only the read pointer's was removed and
+  tried against the tests; the other reset values of the RTL were not each
+  tried. The write-data scoreboard runs only in the directed tests, whose
+  copies use one data pattern, one failed device and, in
+  `core_reset_buffer`, one stall of 200 cycles from each START.
 * scan_en is timed in no mode. The window is measured by the project's own
   script, and no view carries it, so your chip's timing must hold it.
 * The three mutant survivors of the seed 2 and 3 draws (a decode lane's
@@ -284,8 +332,9 @@ protocol models need rumur (Debian package).
 The test command, which CI runs, is `make test`. It runs the project's own
 benches, tests/run_sram_model.sh (the macro model), tests/run_decode_lane.sh
 (one decode lane against the vectors) and tests/run_directed.sh (commands at
-a configuration reset and counters cleared beside a counted line, at the
-block's ports), and then
+a configuration reset, counters cleared beside a counted line, and the
+write data of beats that wait in the line buffer across a core reset, at
+the block's ports), and then
 
     signoff run signoff/dse_1200.toml --only lock,design,bench,mutants,coverage
 
@@ -329,7 +378,7 @@ The other targets:
 | `make xcheck` | four-state check of the control outputs after reset |
 | `make scan-enable-window`, `make test-scan-enable-window-bad` | the window in which scan_en may change, from the final layout timed in shift with scan_en free, one corner a session, with a sign-off run's parasitics (`WINDOW_SIGNOFF_DIR`); fails unless every load of the scan enable tree is timed; the window on constraints that hold a leaf buffer and on missing parasitics |
 | `make checks-bad` | the project's checks on bad inputs, each of which must fail |
-| `make signoff` | release 2.4 from a clean checkout, for each product in `PRODUCTS` (both by default): synthesis, layout, GDS, views and picture, then the sign-off command with each of the product's configurations (the L: signoff/dse_1200.toml and signoff/dse.toml; the derivative: signoff/dse_rect.toml), each into build/signoff/NAME, and the project's checks on its final layout, the final netlist's equivalence proof, the scan enable window and the views' correlation with sign-off, at both grades on the L, among them (outside CI); `SIGNOFF_FLAGS=--release` or `--record` is passed on, one at a time |
+| `make signoff` | release 2.5 from a clean checkout, for each product in `PRODUCTS` (both by default): synthesis, layout, GDS, views and picture, then the sign-off command with each of the product's configurations (the L: signoff/dse_1200.toml and signoff/dse.toml; the derivative: signoff/dse_rect.toml), each into build/signoff/NAME, and the project's checks on its final layout, the final netlist's equivalence proof, the scan enable window and the views' correlation with sign-off, at both grades on the L, among them (outside CI); `SIGNOFF_FLAGS=--release` or `--record` is passed on, one at a time |
 
 ### Hand-off views
 
